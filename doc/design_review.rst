@@ -1,0 +1,129 @@
+.. ---------------------------------------------------------------------
+.. design_review.rst: findings of the plan reviews and their coverage
+.. ---------------------------------------------------------------------
+
+=========================
+Fiora-IRF design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported each fault with its failing case. Findings R1 to R21 come from that
+review and S1 to S4 from a second review of the plan. Every finding has a
+covering test or run, listed below with the fix or the reason for none. A
+run marked planned does not exist yet.
+
+====  ========================================  ========  ========================================  ==================================
+ref   failing case                              severity  fix                                       covered by
+====  ========================================  ========  ========================================  ==================================
+R1    M0 (L = 4) leaves S at edge 1 and         serious   An older result is cancelled when a       ``hazards``, array assertion
+      I0 (L = 2) at edge 3, both writing                  younger result of its register arrives
+      r10 and arriving in cycle 8. Both wrote             in the same cycle or earlier, the lower
+      at edge 10, the older load won, and a               unit being the older in one group. At
+      consumer at edge 9 read it from the                 most one write reaches an entry in a
+      file.                                               cycle.
+R2    M0 writes r5 at edge 1 and I0 writes      serious   The select follows the youngest           ``hazards`` (read at the younger
+      r5 at edge 2, written at edge 9. A                  producer, stage s = e_C - e_P - L for s   arrival plus 4), ``bypass``
+      consumer at edge 8 must take the file,              of 0 to 3 and the file otherwise, ranked
+      but the tag compare picked M0's                     by issue order.
+      cancelled result in stage 3.
+R3    The file is never reset. After a reset    serious   A written bit per register, cleared by    ``hazards``, testbench on the
+      every register was ready, nearly every              the core reset, turns the check off for   netlist from random states
+      read of an unwritten entry raised a                 unwritten registers, whose value is       (planned)
+      parity error, and the count went                    unspecified.
+      unknown.
+R4    Log registers gated by their valids kept  serious   A gated register with a reset or clear    ``axi_reset`` with a non-zero log,
+      a count of 3 through an AXI reset. A bad            is also enabled by it, valid bits are     ``parity`` with a bad read and a
+      read followed by a 3-cycle stall was                never gated, and bubbles clear the        stall
+      counted four times.                                 check.
+R5    ``rst_n`` fell mid-cycle while            serious   ``grp_stall`` and the AXI ready signals   ``core_reset``, ``axi_reset``,
+      ``grp_stall``, a register with a                    follow the asynchronously asserted        each asserted mid-cycle with a
+      synchronous reset, stayed low, so the               synchronizer output, and a further stage  transfer presented
+      presented group was accepted and then               drives the synchronous resets.
+      lost. The AXI ready signals had the same
+      fault.
+R6    A bad read in flight at a core reset was  minor     A check-valid bit per operand, cleared    ``core_reset`` with a bad read in
+      logged for a cancelled operand with                 by the core reset and by bubbles.         flight
+      register number 0.
+R7    ``opd_valid`` on the north edge had to    minor     Pins on the south edge, driven from a     floorplan check (pin sides)
+      cross the die inside the 500 ps budget.             last register in the south strip.
+R8    The outline was sized at 50% from the     minor     The outline is sized from the area after  floorplan check (utilization),
+      synthesized area, so the placed slice               scan and first placement, and 50% is      slice placement record
+      would read 57 to 66%.                               measured on the placed and routed slice.
+R9    With the divider running in shift, N      minor     The clock controller bypasses the         scan shift simulation (planned)
+      pulses moved the ``axi_clk`` chain only             divider in shift.
+      N/2 places.
+R10   An injection used up on an even ``clk``   minor     Events to ``axi_clk`` are held to its     ``parity`` (injection on even and
+      edge gave a done pulse that both                    next edge, and one-shots are consumed on  odd edges)
+      ``axi_clk`` edges missed, so the next               the ``clk`` side.
+      write was injected too.
+R11   The sign-off rule on port registers       minor     The flat timing script holds them within  flat timing script (planned)
+      leaves the slices' clock pins out at the            5% of the period at SS and FF.
+      top, so nothing held the slices' port
+      registers to the top's mean arrival.
+R12   The slice was sized at 0.1185 um2 a       serious   A core of about 8,600 um2 (46 x 186 um)   first synthesis count, slice
+      cell, but a trial slice came to                     from the area after scan, and a die of    placement record, floorplan check
+      3,375 um2 and reached 67% in 40 x 160 um            about 432 x 214 um.                       (utilization)
+      with scan and clock tree.
+R13   The north edge has 406 pins at W = 6,     serious   Pins on M3 and M5, clear of the           slice placement record (pin
+      but M5 alone gave 400 slots on a 40 um              M5 straps.                                placement), floorplan check (pin
+      edge.                                                                                         sides, layers)
+R14   The S-cycle stall loop missed by 26 to    serious   A ready bit per register, a replicated    top placement record (loop paths
+      58 ps at RVT after stock repair, and its            stall fanout, LVT or SLVT on the loop,    at SS)
+      fanout as buffer chains cost 400 to                 and a budget split in the specification.
+      600 ps.
+R15   The north strip, the south strip with     serious   Rails and straps from M7 in the strips    top placement record (supply
+      2,048 port buffers and the monitor                  and channels, their M6 counted against    connections), top IR check
+      channel had no supply.                              the select trunk.                         (planned)
+R16   A flattened OR of all bypass sources      minor     The 12:1 AND-OR and the registered        slice placement record, flat
+      took 617 ps and failed by 28 ps at a                2:1 select are kept through synthesis     timing script (planned)
+      600 ps slice input delay.                           (414 ps), and the slice budgets are
+                                                          derived.
+R17   M5 and M6 straps at 10.8 um gave 1.74 to  minor     Straps at about 6 um pitch or less.       slice IR check (planned)
+      1.98% against the slice's 1.0% share.
+R18   ``clk`` registers sit 350 to 480 ps into  minor     A delay at the ``axi_clk`` root, sized    top timing after clock tree at SS
+      the tree and a bare ``axi_clk`` tree at             at SS and checked at FF.                  and FF (planned)
+      100 to 150 ps, so every crossing bit
+      needed about 300 ps of hold padding.
+R19   The top's own logic is nearer 18,000 to   minor     None needed, because it is within the     first synthesis count
+      20,000 cells than 14,000.                           top's cell limit. The estimate is
+                                                          corrected at the first synthesis.
+R20   With a zero minimum delay on              minor     Hold buffers on the stage 1 branch only,  slice hold at FF, flat timing
+      ``res_data``, a stage 1 flop clocked                never on the same-cycle path.             script (planned)
+      62.5 ps late had about -40 ps of hold at
+      FF.
+R21   The trunk could not cross the keep-out    minor     The keep-out stays in the monitor         floorplan check (keep-out)
+      on M7, which is vertical, or on M8,                 channel, out of the north strip.
+      which carries the mesh.
+S1    I0 writes r5 at edge 1 and                serious   An older write is cancelled only when     ``hazards`` (distance L + 4 for an
+      r5 = r5 + 1 leaves S at edge 7 with                 the younger result arrives in the same    integer and a memory unit), array
+      s = 4. Cancelling I0's write for the                cycle or earlier, and otherwise both are  assertion
+      younger producer left the old value in              written in order.
+      the file.
+S2    The same cancellation let a power virus   serious   The rule of S1, which gives twelve real   ``workload`` (every write read
+      that rotates through 64 registers cancel            writes a cycle.                           back through the file), slice and
+      every write, so the IR check would run                                                        top IR checks (planned)
+      with the array's clock gates shut.
+S3    A branch without a link and an empty      serious   A new input ``grp_op_valid`` (12 bits,    ``random`` (branch without a link,
+      B0 slot gave the same inputs, so                    north edge, 625 ps). ``opd_valid[u]`` is  empty slots with stray valid bits)
+      ``opd_valid[10]`` was ambiguous.                    that bit of the accepted group, delayed
+                                                          to the operand cycle.
+S4    An INJ_CTRL write during a core reset     minor     The armed injection is a ``clk``          ``core_reset``
+      was accepted and answered, and the plan             register that only the AXI reset clears,
+      left open whether the core reset drops              and it applies to the unit's first
+      the injection or keeps it for the next              written result after the core leaves
+      write.                                              reset.
+====  ========================================  ========  ========================================  ==================================
+
+The testbench runs are named in section 11 of the Fiora-IRF specification.
+The array assertion checks in ``irf_slice_array`` that at most one write
+reaches an entry in a cycle. The floorplan check runs in CI on the placed
+design and holds utilization, keep-out, pin sides, orientation, chains and
+routing layers. The placement records of the slice and the top hold their
+placed timing at SS. The IR checks, the flat timing script, the scan shift
+simulation and the netlist runs are part of sign-off.
+
+R12 to R21 rest on trial models of the planned structures, not on this
+design's runs. The rule for cancelled writes given under R1 is the one
+settled with S1 and S2, which replaced the first fix (cancel the older write
+whenever a younger producer of the register leaves S).

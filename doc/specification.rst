@@ -1,0 +1,512 @@
+.. ---------------------------------------------------------------------
+.. specification.rst: design specification of Fiora-IRF
+.. ---------------------------------------------------------------------
+
+=========================
+Fiora-IRF specification
+=========================
+
+1 Design
+========
+
+Fiora-IRF is the integer register file and bypass network of one core of a
+12-issue server processor. It is built in ASAP7 for 800 MHz at the SS corner
+(0.63 V, 100 C) and has about 230,000 placed cells on two levels. A byte
+slice is hardened once and placed eight times, and a top holds the control
+logic and the slices. Slice ``k`` holds byte ``k`` and parity bit ``k`` of
+every register, its share of the bypass network and the operand registers.
+The top holds the scoreboard, the tag compare that encodes the slices'
+selects, the group stall, the parity error log and the AXI4-Lite slave.
+
+The bypass network follows section III-C of "A 32 nm, 3.1 Billion
+Transistor, 12 Wide Issue Itanium Processor for Mission-Critical Servers"
+(IEEE JSSC, January 2012). The 20-port file with byte parity follows the
+architectural overview of "Itanium 2 Processor 6M: Higher Frequency and
+Larger L3 Cache" (IEEE Micro, 2004). Ports, registers and the behaviour seen
+at them are specified in the Fiora-IRF interface and are not repeated here.
+
+The names below are fixed, and the limits and scripts use them.
+
+==============================  ==============================================
+item                            name
+==============================  ==============================================
+slice level and module          ``irf_slice``
+top level and module            ``irf_top``
+slice instances, west to east   ``u_slice_0`` to ``u_slice_7``
+core clock, 1.25 ns             ``clk``
+AXI4-Lite clock, 2.5 ns         ``axi_clk``
+resets, active low              ``rst_n`` (core), ``axi_rst_n`` (AXI)
+modes                           ``func``, ``shift``
+entry count, 48 to 80           ``ENTRIES``, register numbers ``W`` bits wide
+==============================  ==============================================
+
+Figures marked (est.) come from trial models of the planned structures
+(synthesis, placement, timing and grid analysis at SS), not from the runs of
+this design. They are replaced as the run records come in.
+
+2 Units and latency
+===================
+
+The unit numbers and operands are given in section 2 of the Fiora-IRF
+interface. The edge offsets that follow from each latency ``L`` are listed
+below, counted from the edge ``e_P`` at which the producer leaves S.
+
+============  ===  ==============  ============  ==============  ===============
+units         L    result arrives  file written  consumer ready  consumer reads
+                                                                 the file
+============  ===  ==============  ============  ==============  ===============
+I0 to I5      2    cycle e_P + 5   edge e_P + 7  e_C >= e_P + 2  e_C >= e_P + 6
+M0 to M3      4    cycle e_P + 7   edge e_P + 9  e_C >= e_P + 4  e_C >= e_P + 8
+B0, B1        2    cycle e_P + 5   edge e_P + 7  e_C >= e_P + 2  e_C >= e_P + 6
+============  ===  ==============  ============  ==============  ===============
+
+3 Pipeline
+==========
+
+Cycle ``n`` ends at ``clk`` edge ``n``. A group that leaves S at edge ``e``
+passes the stages below. Without a stall the group is registered at edge
+0 and ``e = 1``.
+
+=====  =========  =============  ==================================================
+stage  cycle      level          work
+=====  =========  =============  ==================================================
+G      0          top            group registered into the issue or skid register
+S      1 to e     top            ready test, stall, tag compare, select encode
+T      e + 1      top to slices  selects broadcast, registered at the slices
+R      e + 2      slice          file read and select decode, both registered
+B      e + 3      slice          parity check, bypass mux, operand register
+out    e + 4      slice and top  ``opd_data``, ``opd_valid``, ``par_err`` to the log
+=====  =========  =============  ==================================================
+
+A group that stalls waits in S. Stages T, R and B never stall.
+
+3.1 Edge arithmetic
+-------------------
+
+A producer on a unit with latency ``L`` that leaves S at edge ``e_P`` has
+its result on ``res_data`` in cycle ``a = e_P + 3 + L``. The slice loads it
+into stage 1 at edge ``a``, into stage 2 with its parity at ``a + 1`` and
+into stage 3 at ``a + 2``. The file entry is written from stage 2 at edge
+``a + 2``.
+
+A consumer that leaves S at edge ``e_C`` has its B cycle at ``b = e_C + 3``.
+Its operand takes the youngest producer's result from the place given by
+``s = b - a = e_C - e_P - L``, as listed below.
+
+==========  ==============================================================
+s           operand source
+==========  ==============================================================
+below 0     not ready, the group stalls in S
+0           the raw result on ``res_data`` (same-cycle bypass)
+1 to 3      stage ``s`` of the producer's unit
+4 or more   the file, read in cycle ``b - 1``, after the write at ``a + 2``
+==========  ==============================================================
+
+The three held stages cover exactly the cycles between the arrival and the
+first file read, so no arrival is uncovered. A consumer is ready when
+``e_C >= e_P + L`` for the youngest producer of each valid source, which is
+``s >= 0``. With ``L = 2`` a dependent group in the next cycle stalls for
+one cycle. Independent groups leave S one per cycle at any ``ENTRIES``.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The units of the top are listed below, one module to a file.
+
+===================  =========================================================
+unit                 job
+===================  =========================================================
+``irf_issue``        issue and skid registers, ``grp_stall``
+``irf_scoreboard``   age, producer unit, ready and written bits per register,
+                     ready test of 20 sources
+``irf_bypass_ctrl``  tag compare, select encode, write pipeline per unit,
+                     cancelled writes, parity injection, check-valid and
+                     ``opd_valid`` pipelines
+``irf_error_log``    parity error capture, first-error record, count, overflow
+``irf_axi_regs``     AXI4-Lite slave and register map
+``irf_reset_sync``   reset synchronizer, one for each clock domain
+``irf_clock_gate``   wrapper around the kit's clock gate cell
+===================  =========================================================
+
+The control logic of the top was estimated at 14,000 cells. A trial S stage
+alone came to 10,839 cells and the port buffers add about 2,500, so the top
+is expected at 18,000 to 20,000 cells (est.), within its cell limit.
+
+A source, destination or operand valid bit counts only when ``grp_op_valid``
+of its unit is set, in the stall test, the scoreboard update and the select
+encode alike.
+
+4.2 Scoreboard
+--------------
+
+The scoreboard keeps the fields below for each register.
+
+=========  ====  =====  ======================================================
+field      bits  reset  meaning
+=========  ====  =====  ======================================================
+c          3     7      a consumer leaving S at the end of this cycle has
+                        ``s = c - 3``, and 7 stands for the file
+unit       4            unit of the youngest producer
+ready      1     1      a separate flop, equal to ``c >= 3``
+written    1     0      a producer has left S since the core reset
+=========  ====  =====  ======================================================
+
+At each edge ``c`` counts up and stops at 7. When a producer on unit ``u``
+with a valid destination ``r`` below ``ENTRIES`` leaves S, ``c[r]`` is
+loaded with ``4 - L(u)`` (2 for ``L = 2``, 0 for ``L = 4``), ``unit[r]``
+with ``u`` and ``written[r]`` with 1. Among equal destinations in one group
+the highest unit is loaded. The ready flop is loaded with the next value of
+``c >= 3``, so the S-cycle test is a bit select with no arithmetic.
+
+The select of each valid source is the file when ``c = 7``, when the number
+is at or above ``ENTRIES`` or when the register is unwritten, and otherwise
+the unit ``unit[r]`` at stage ``c - 3``. Parity is checked only when the
+source is in range, written and read from the file.
+
+4.3 S-cycle loop
+----------------
+
+The stall must be registered in the cycle after the group, so the S cycle is
+a one-cycle loop that cannot be pipelined. The ready flops feed 20 bit
+selects of ``ENTRIES``:1, a wait bit per source (valid, in range and not
+ready), an OR of 20 with the issue valid, and the stall. The stall then
+enables about 1,000 registers: the issue and skid registers, the scoreboard
+update and the T registers that drive the slices. The stall OR is
+replicated, one copy for each group of enables, instead of one net with
+1,000 loads. LVT or SLVT cells are used on the loop, which is the only logic
+that needs SLVT.
+
+A trial model of the loop with a producer and age lookup missed by 26 ps
+(square block) and 58 ps (strip) at RVT after stock repair, and the fanout
+as plain buffer chains took 400 to 600 ps. The same trial with a ready bit
+per register kept 121 ps at LVT. At SS the budget of the loop is split as
+below. The split holds as an estimate until placed timing of the top is
+recorded.
+
+==============================================  ======  =====================
+part                                            budget  trial figure
+==============================================  ======  =====================
+launch from ready flops and source numbers       70 ps
+ready bit select, 20 copies                     220 ps
+wait bits and OR of 20 with the issue valid     130 ps
+stall copies                                     80 ps
+fanout of each copy to its enables              350 ps  400 to 600 ps as
+                                                        buffer chains
+next-state logic and setup at the enables       160 ps
+OCV of 5% and clock skew                         85 ps
+reserve                                         120 ps  121 ps kept at LVT
+total, period less 35 ps setup uncertainty      1,215
+==============================================  ======  =====================
+
+4.4 Writes, injection and the error log
+---------------------------------------
+
+Each unit has a write pipeline that carries ``{valid, dst}`` from the edge
+``e_P`` at which the producer leaves S to the register that drives
+``wr_en``, ``wr_addr`` and ``par_inj``, loaded at edge ``a``. The slices
+register these at ``a + 1`` and write at ``a + 2``. When a producer ``Q`` on
+unit ``v`` leaves S at ``e_Q``, every older pending write ``P`` of the same
+register on unit ``u`` is cleared when ``e_Q + L(v) <= e_P + L(u)``, that is
+when ``Q`` arrives in the same cycle as ``P`` or earlier. An older write
+that arrives first is kept and written first. Only a memory write within two
+edges of a younger integer or branch producer, or a lower unit of the same
+group with an equal or longer latency, can be cleared.
+
+The armed injection is a ``clk`` register that only the AXI reset clears. It
+is used up when a write of its unit is loaded into the launch register,
+which happens only for a write that is performed. It must not be used up at
+an edge at which the core reset clears the launch register instead.
+
+The check-valid bit of each operand travels with the operand to edge
+``e + 3``, alongside the slices' ``par_err`` registers. The log counts an
+error in cycle ``e + 4`` when the check-valid bit, the OR of ``par_err``
+over the eight slices and the run state of the core domain are all set. The
+path from the east slice to the log at the west end of the north strip has
+no trial figure and is reported with the placed timing of the top.
+
+Writes to ERR_CLEAR and INJ_CTRL flip a toggle on the AXI side. The ``clk``
+side keeps a copy of each toggle and acts once when the two differ. AXI
+reads sample the log registers directly, because the clocks are synchronous.
+
+5 Slice
+=======
+
+5.1 Units
+---------
+
+The units of the slice are listed below. The slice has no reset port.
+
+=====================  =======================================================
+unit                   job
+=====================  =======================================================
+``irf_slice_array``    ``9 x ENTRIES`` storage flops, 12 write ports from
+                       stage 2, per-entry clock gates
+``irf_slice_read``     20 read ports of ``ENTRIES``:1, read data registers
+``irf_slice_bypass``   stages 1 to 3 of 12 units, parity generation, select
+                       decode registers, 20 operand muxes and registers
+``irf_slice_parity``   parity check of file data, ``par_err`` registers
+=====================  =======================================================
+
+The slice was estimated at 27,000 cells at 64 entries. The clock gate of an
+entry is enabled when any port writes it. At most one port writes an entry
+in a cycle, which an assertion in ``irf_slice_array`` checks.
+
+5.2 Same-cycle bypass
+---------------------
+
+Each operand register is loaded through two paths. The same-cycle path takes
+the raw ``res_data`` through a one-hot 12:1 AND-OR, whose select is a
+decoded register. The held path takes the file data or one of the 36 held
+stages through a one-hot unit and stage select. A final 2:1 mux, whose
+select has a separate register, picks between them. Both parts stay separate
+through synthesis, so that ``res_data`` sees only the 12:1 and the 2:1 on
+its way to the operand register. A flattened OR of all sources took 617 ps
+from the port and failed by 28 ps at a 600 ps input delay, and the kept
+structure took 414 ps (est.).
+
+The raw result feeds only the 20 same-cycle muxes and stage 1. The write
+muxes take stage 2, which keeps the write fanout off the 560 ps path. Hold
+buffers for the zero minimum input delay go on the stage 1 branch only.
+
+5.3 Port budgets
+----------------
+
+The budgets at the slice pins are derived from those of the top, as listed
+below. The north control ports are ``rd_addr``, ``byp_sel``, ``chk_en``,
+``wr_addr``, ``wr_en`` and ``par_inj``.
+
+=====================  =====  ==========  ====================================
+ports                  edge   budget      derivation
+=====================  =====  ==========  ====================================
+``res_data``           south  600 ps in   560 ps at the top port, plus about
+                                          40 ps of port buffer and wire in
+                                          the south strip (est.)
+``opd_data``           south  545 ps out  500 ps at the top port, plus about
+                                          45 ps of port buffer and wire (est.)
+north control          north  420 ps in   T-cycle broadcast from the centre
+                                          of the north strip to all eight
+                                          slices (est.)
+``par_err``            north  registered  launched at ``e + 3``, logged by
+                                          the top at ``e + 4``
+``scan_*``             north  shift only
+=====================  =====  ==========  ====================================
+
+6 Clocks and resets
+===================
+
+The clocks in each mode are listed below.
+
+======  ===========  ========  ===============================================
+mode    clock        period    source
+======  ===========  ========  ===============================================
+func    ``clk``      1.25 ns   core clock
+func    ``axi_clk``  2.5 ns    ``clk`` divided by two outside the block,
+                               rising edges aligned
+shift   both         10 ns     one 100 MHz tester clock, divider bypassed,
+                               ``scan_en`` high
+======  ===========  ========  ===============================================
+
+``clk`` drives both levels. The clock tree of the top reaches the ``clk``
+pin of each slice earlier than the registers of the top, by the insertion
+delay given in the slice Liberty. The sign-off rule on port registers does
+not see the slice clock pins at the top. The flat timing script therefore
+holds the port registers of the slices within 5% of the period (62.5 ps) of
+the mean clock arrival of the top, at SS and FF.
+
+``axi_clk`` clocks only the AXI slave. The crossing to ``clk`` is
+synchronous and timed with a 1.25 ns window. The ``clk`` registers of the
+top sit about 350 to 480 ps behind the root, because they are balanced with
+the registers inside the slices, and a bare ``axi_clk`` tree about 100 to
+150 ps (est.). The tree builder does not balance two clocks. A delay at the
+``axi_clk`` root, sized from the measured ``clk`` latency at SS and checked
+at FF, closes the gap.
+
+Each reset passes through a two-flop synchronizer of its own domain with
+asynchronous assertion, whose output blocks the ports of the domain at once.
+A further register stage drives the synchronous reset of its other
+registers, because ASAP7 has no scan flop with an asynchronous reset and an
+asynchronously asserted signal must not reach synchronous reset logic. The
+``clk`` registers of the error log, the armed injection and the toggle
+copies take the AXI reset. The pipeline registers of the slice are flushed
+while ``rst_n`` is held for the time given in section 7 of the Fiora-IRF
+interface. The storage flops are never reset, and the written bits stand in
+for that.
+
+Clock gates are the per-entry write gates in the slice and gates on the
+pipeline and log registers of the top. A gated register that has a reset
+value or a clear is also enabled by the reset and the clear. Valid bits are
+never gated. The test pin of each clock gate is tied to ``scan_en``.
+
+7 Scan
+======
+
+The design has full scan. Scan flops are swapped in after the floorplan, and
+the chains are stitched by location after global placement. The chains at
+the top ports, 38 in all, are listed below.
+
+==============  ===========  ==================================
+chains          clock        registers
+==============  ===========  ==================================
+4k to 4k + 3    ``clk``      the four chains of ``u_slice_k``
+32 to 36        ``clk``      ``clk`` registers of the top
+37              ``axi_clk``  the AXI slave
+==============  ===========  ==================================
+
+No chain of the top is longer than a slice chain. The four synchronizer
+flops are the only registers outside the chains.
+
+8 Floorplan
+===========
+
+The slices sit in a row along the south edge, with results and operands on
+the south, control and scan on the north and AXI4-Lite at the west end. The
+sizes are derived as below.
+
+=================================  ===========================================
+item                               value
+=================================  ===========================================
+slice cells after synthesis        3,375 um2 at 64 entries (est.)
+after scan, clock gates, repair    about 4,300 um2 (est.)
+slice core at 50% utilization      8,600 um2, about 46 x 186 um at 1:4 (est.)
+slice core at 80 entries           about 49 x 196 um (est.)
+slice row                          8 x 46 + 6 x 5 + 30 = 428 um
+die width                          about 432 um, 2 um at each end
+die height                         4 + 186 + 24 = 214 um
+=================================  ===========================================
+
+Utilization is measured on the placed and routed slice. Plain channels
+between slices are 5 um, within the specification's 10 um. The channel
+between ``u_slice_2`` and ``u_slice_3`` is 30 um and holds the 25 x 40 um
+keep-out of the process monitor and thermal sensor at mid-height of the
+slice row (about 77 to 117 um from the south edge), which leaves 2.5 um on
+each side. The keep-out blocks placement and M1 to M5. Top cells may be
+placed in the channel above and below it. If the first power-virus map shows
+the hottest spot elsewhere along the channel, the keep-out moves there
+before the outline is frozen.
+
+The south strip (about 4 um) holds the port buffers for ``res_data`` and
+``opd_data``, each under its slice pin, and the last ``opd_valid`` register.
+The north strip (about 24 um) holds the control logic, with the S stage and
+the tag compare at its centre, and the select trunk. The keep-out stays out
+of the north strip, because only M6 could carry the trunk over it (M7 runs
+vertically and M8 carries the mesh). The AXI slave, the error log and the
+AXI pins are at the west end of the north strip.
+
+The slices are placed in orientation N, and the pins and layers are listed
+below.
+
+===========================  =================================================
+item                         value
+===========================  =================================================
+slice layers                 M1 to M6, supply pins on M6
+top layers                   M1 to M7 for signals, M7 to M9 for the grid
+slice north pins             ``32W + 214``, 406 at ``W = 6`` and 438 at
+                             ``W = 7``, on M3 and M5 clear of the M5 straps
+slice south pins             256 (96 result and 160 operand bits)
+top south pins               2,060, under the slice pins
+===========================  =================================================
+
+9 Power
+=======
+
+VDD and VSS bumps lie on M9 at 50 um pitch for each rail, staggered, over
+the whole die, which gives about 8 columns and 4 rows of each rail. They are
+the sources of the IR check at the top. The mesh of the top is on M8 and M9,
+and M7 straps reach the M6 supply pins of each slice. Cells of the top in
+the north strip, the south strip and the monitor channel get separate rails
+and straps from M7, and the M6 that these take is counted against the select
+trunk. The port buffers in the south strip are about as dense in power as a
+slice (about 3.7 mW in 1,536 um2, est.).
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. Trial grids at
+about 16 mW a slice gave the drops below (est.).
+
+=============  ==============
+strap pitch    static IR drop
+=============  ==============
+5.4 um         0.54%
+10.8 um        1.74 to 1.98%
+=============  ==============
+
+The slice straps are therefore at about 6 um pitch or less, which costs
+about 7% of the M5 tracks and 14% of the M6 tracks. The specification's
+limit is 3% per rail at 1.25 times the power-virus power. The check works at
+the power of one power-virus run at SS, and the levels share the drop as
+below.
+
+=======  ==================  =====================
+level    at the run power    at 1.25 times
+=======  ==================  =====================
+slice    1.0%                1.25%
+top      1.4%                1.75%
+total    2.4%                3.0%
+=======  ==================  =====================
+
+10 Entry count
+==============
+
+``ENTRIES`` is set to 64 in ``irf_pkg`` and may be 48 to 80. The number is
+chosen from the first synthesis count in the synthesis run record, and the
+slice outline of section 8 follows from it. Each entry adds 9 storage flops,
+a clock gate, a 12-port write select and a leg of 20 read muxes to each
+slice. Going from 64 to 80 entries grows the planned slice core from
+46 x 186 um to 49 x 196 um, about 33 um2 of placed cells per entry and slice
+(est.). Throughput is one group per cycle at any count.
+
+11 Verification
+===============
+
+A SystemVerilog reference model, cycle accurate at the ports, predicts
+``grp_stall``, ``opd_valid``, each valid operand and each AXI response from
+the same inputs. The self-checking testbench drives the whole top, acts as
+the dispersal unit, the execution units and an AXI4-Lite master, and checks
+all outputs against the model. It is written from the Fiora-IRF interface
+independently of the RTL and serves the slice too. Its runs are listed
+below.
+
+==============  ==============================================================
+run             content
+==============  ==============================================================
+``workload``    power virus: a full group every cycle, twelve writes and
+                twenty reads, all data toggling, no stall. Every written
+                value is later read back through the file. Prints
+                ``FIGURE groups_per_cycle``.
+``random``      random groups with dependencies, stalls and skid use,
+                branches without a link, empty slots with stray valid bits
+``bypass``      every unit at every bypass stage and at the file boundary
+``hazards``     two producers of one register arriving in either order or
+                in one cycle, a read four cycles after the younger arrival,
+                equal destinations in one group, read-modify-write at the
+                file boundary for an integer and a memory unit, numbers at
+                or above ``ENTRIES``, unwritten registers
+``parity``      injection on even and odd ``clk`` edges, log, count,
+                overflow, clear, a bad read followed by a stall, an error on
+                a bypassed operand
+``core_reset``  core reset alone in mid-traffic, asserted mid-cycle with a
+                group presented, with a bad read in flight and a non-zero
+                log, an INJ_CTRL write while ``rst_n`` is low, and a group
+                in the first cycle after the reset
+``axi_reset``   the same for the AXI reset, with a transfer in the first
+                cycle after it
+``axi``         register map, unmapped addresses, a read and a write at one
+                edge
+==============  ==============================================================
+
+The testbench also runs at 48 and 80 entries. The targets that the sign-off
+command does not measure are held by scripts of the project, listed below.
+
+=====================================================  =======================
+target                                                 measured by
+=====================================================  =======================
+slice utilization 50%, aspect near 1:4                 floorplan check
+channels, keep-out size, place and layers              floorplan check
+pin sides, orientation, routing layers, chains         floorplan check in CI
+SLVT at most 28% of cells, each level and together     cell count script
+flat timing in both modes, slice port registers        flat timing script
+scan shift through every chain                         scan shift simulation
+no unknown control output after reset                  four-state simulation
+throughput at 48, 64 and 80 entries                    testbench
+=====================================================  =======================
