@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# 8_views.tcl: abstract and timing views of the placed slice
+# ----------------------------------------------------------------------
+
+set build build/irf_slice
+set views $build/views
+file mkdir $views
+set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
+
+# ----------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------
+
+# Each corner is written in a session of its own. With several corners
+# loaded, the fast view takes the slow clock-to-output and hides hold at
+# the top. The driving cell names the slow library and would be counted
+# into every arc, so the view is timed from a copy of the constraints
+# without set_driving_cell.
+if {[info exists env(VIEW_CORNER)]} {
+  set env(CORNER) $env(VIEW_CORNER)
+  read_db $build/7_dplace.odb
+  source flow/common/platform.tcl
+
+  set view_sdc $views/irf_slice_view.sdc
+  set source [open constraints/irf_slice_func.sdc]
+  set copy   [open $view_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+  read_sdc $view_sdc
+
+  estimate_parasitics -placement
+  write_timing_model -library_name irf_slice_$corner -cell_name irf_slice \
+    $views/irf_slice_$corner.lib
+
+} else {
+
+  # --------------------------------------------------------------------
+  # Abstract
+  # --------------------------------------------------------------------
+
+  read_db $build/7_dplace.odb
+  write_abstract_lef -bloat_occupied_layers $views/irf_slice.lef
+
+  # --------------------------------------------------------------------
+  # Timing views
+  # --------------------------------------------------------------------
+
+  foreach view_corner {SS TT FF} {
+    set env(VIEW_CORNER) $view_corner
+    exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
+  }
+  unset env(VIEW_CORNER)
+}
