@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------
+# Makefile: synthesis and layout stages of both levels
+# ----------------------------------------------------------------------
+
+SHELL       = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+PACKAGE   = rtl/irf_pkg.sv
+SLICE_RTL = $(PACKAGE) rtl/irf_clock_gate.sv $(sort $(wildcard rtl/irf_slice*.sv))
+TOP_RTL   = $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
+
+SLICE_VIEWS     = build/irf_slice/views
+SLICE_SLOW_VIEW = $(SLICE_VIEWS)/irf_slice_SS.lib
+
+# Vt flavours of each level. SLVT is for the top's stall loop only.
+build/irf_slice%: VT_FLAVORS = R L
+build/irf_top%:   VT_FLAVORS = R L SL
+
+# A trial entry count (ENTRIES=48) builds beside the main results.
+ENTRIES ?=
+TRIAL    = $(if $(ENTRIES),-entries$(ENTRIES))
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the hash of a step's input files and settings, and is
+# rewritten only when that hash changes. A step then runs again for new
+# content, never for a new date alone.
+stamp = { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+        if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# $(1) level, $(2) sources, $(3) black boxes, $(4) their Liberty views
+define synthesis
+build/$(1)$(TRIAL)/1_synth.hash: FORCE | kit
+	@mkdir -p $$(@D)
+	@$$(call stamp,$(2) tools/synth.tcl constraints/$(1)_func.sdc $$(LIB_SS) $$(wildcard $(4)),$$(SYNTH) $(ENTRIES))
+
+build/$(1)$(TRIAL)/1_synth.v: build/$(1)$(TRIAL)/1_synth.hash
+	@mkdir -p $$(@D)/logs
+	DESIGN=$(1) RESULTS_DIR=$$(@D) RTL_FILES="$(2)" SDC_FILE=constraints/$(1)_func.sdc \
+	BLACKBOXES="$(3)" MACRO_LIB_FILES="$(4)" IRF_ENTRIES="$(ENTRIES)" \
+	$$(SYNTH) tools/synth.tcl 2>&1 | tee $$(@D)/logs/1_synth.log
+endef
+
+$(eval $(call synthesis,irf_slice,$(SLICE_RTL),,))
+# A trial entry count changes the slice's ports, so a trial of the top
+# keeps the slice a black box even where a view exists.
+$(eval $(call synthesis,irf_top,$(TOP_RTL),irf_slice,$(if $(ENTRIES),,$(SLICE_SLOW_VIEW))))
+
+.PHONY: synth synth-slice synth-top
+synth-slice: build/irf_slice$(TRIAL)/1_synth.v
+synth-top:   build/irf_top$(TRIAL)/1_synth.v
+synth:       synth-slice synth-top
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+# Each stage is flow/LEVEL/STAGE.tcl. It reads the result of the stage
+# before it and writes build/LEVEL/STAGE.odb and .def.
+STAGES = 1_synth.v:2_floorplan 2_floorplan.odb:3_scan 3_scan.odb:4_pdn \
+         4_pdn.odb:5_gplace 5_gplace.odb:6_stitch 6_stitch.odb:7_dplace
+
+# $(1) level, $(2) result of the stage before, $(3) stage
+define layout_stage
+build/$(1)/$(3).hash: build/$(1)/$(2) FORCE | kit
+	@$$(call stamp,flow/$(1)/$(3).tcl $$(wildcard flow/common/*.tcl) $$(wildcard constraints/$(1)_*.sdc) \
+	  build/$(1)/$(2) $$(wildcard build/$(1)/1_synth.sdc) $$(if $$(filter irf_top,$(1)),$$(wildcard $(SLICE_VIEWS)/*)),$$(PNR) $$(NUM_THREADS))
+
+build/$(1)/$(3).odb: build/$(1)/$(3).hash
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	LEVEL=$(1) $$(PNR) flow/$(1)/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3).log
+endef
+
+$(foreach level,irf_slice irf_top, \
+  $(foreach step,$(STAGES), \
+    $(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step)))))))
+
+# short names: floorplan-slice, gplace-top and so on
+stage_names = $(foreach step,$(STAGES),$(word 2,$(subst :, ,$(step))))
+$(foreach stage,$(stage_names), \
+  $(eval .PHONY: $(word 2,$(subst _, ,$(stage)))-slice $(word 2,$(subst _, ,$(stage)))-top) \
+  $(eval $(word 2,$(subst _, ,$(stage)))-slice: build/irf_slice/$(stage).odb) \
+  $(eval $(word 2,$(subst _, ,$(stage)))-top: build/irf_top/$(stage).odb))
+
+# ----------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------
+
+# The top is floorplanned and synthesized against the LEF and Liberty
+# views of the placed slice.
+build/irf_slice/8_views.hash: build/irf_slice/7_dplace.odb FORCE | kit
+	@$(call stamp,flow/irf_slice/8_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_slice_func.sdc \
+	  build/irf_slice/7_dplace.odb,$(PNR) $(NUM_THREADS))
+
+$(SLICE_SLOW_VIEW): build/irf_slice/8_views.hash
+	@mkdir -p build/irf_slice/logs
+	LEVEL=irf_slice $(PNR) flow/irf_slice/8_views.tcl 2>&1 | tee build/irf_slice/logs/8_views.log
+
+build/irf_top/2_floorplan.hash: $(SLICE_SLOW_VIEW)
+
+.PHONY: views-slice slice top
+views-slice: $(SLICE_SLOW_VIEW)
+slice:       views-slice
+top:         dplace-top
+
+# ----------------------------------------------------------------------
+# Cleaning
+# ----------------------------------------------------------------------
+
+.PHONY: clean clean-slice clean-top
+clean-slice:
+	rm -rf build/irf_slice build/irf_slice-entries*
+clean-top:
+	rm -rf build/irf_top build/irf_top-entries*
+clean: clean-slice clean-top

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# irf_slice_func.sdc: byte slice, functional mode
+# ----------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------
+
+# Sign-off holds scan_en low in this mode. The flow reads this file with
+# scan_en free, so that placement and repair also see the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_inputs]
+set_load 4 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------
+# Results and operands (south edge)
+# ----------------------------------------------------------------------
+
+# The top's 560 ps at its pins, plus about 40 ps for its port buffer and
+# the short wire in the south strip.
+set_input_delay {*}$outside -max 600 [get_ports res_data*]
+set_input_delay {*}$outside -min 0   [get_ports res_data*]
+
+# The top's 500 ps at its pins, plus about 45 ps for its port buffer and
+# the short wire in the south strip.
+set_output_delay {*}$outside -max 545 [get_ports opd_data*]
+set_output_delay {*}$outside -min 0   [get_ports opd_data*]
+
+# ----------------------------------------------------------------------
+# Select and write broadcast (north edge)
+# ----------------------------------------------------------------------
+
+# Each signal leaves a top register (about 60 ps from clock to output at
+# SS) and crosses about 420 ps of wire and buffers to the slice.
+set broadcast [get_ports {rd_addr* byp_sel* chk_en* wr_addr* wr_en* par_inj*}]
+set_input_delay {*}$outside -max 480 $broadcast
+set_input_delay {*}$outside -min 0   $broadcast
+
+# The way back to the error log is the same 420 ps of wire and buffers,
+# and the log's own logic and setup take about 430 ps more.
+set_output_delay {*}$outside -max 850 [get_ports par_err*]
+set_output_delay {*}$outside -min 0   [get_ports par_err*]
+
+# ----------------------------------------------------------------------
+# Scan (north edge)
+# ----------------------------------------------------------------------
+
+# Scan ports are static in this mode. The top gives its own scan pins
+# 250 ps, and the broadcast adds about 420 ps on the way to the slice.
+set_input_delay  {*}$outside -max 700 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

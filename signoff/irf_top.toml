@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# irf_top.toml: sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include  = "signoff/irf_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+# axi_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/irf_top/1_synth.v"
+def   = "build/irf_top/final.def"
+gds   = "build/irf_top/final.gds"
+
+# ----------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "irf_slice"
+lef  = "build/irf_slice/views/irf_slice.lef"
+gds  = "build/irf_slice/final.gds"
+lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_slice/views/irf_slice_TT.lib", fast = "build/irf_slice/views/irf_slice_FF.lib" }
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irf_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, released through a two-flop synchronizer of each domain"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
