@@ -448,13 +448,27 @@ total    2.4%                3.0%
 10 Entry count
 ==============
 
-``ENTRIES`` is set to 64 in ``irf_pkg`` and may be 48 to 80. The number is
-chosen from the first synthesis count in the synthesis run record, and the
-slice outline of section 8 follows from it. Each entry adds 9 storage flops,
-a clock gate, a 12-port write select and a leg of 20 read muxes to each
-slice. Going from 64 to 80 entries grows the planned slice core from
-46 x 186 um to 49 x 196 um, about 33 um2 of placed cells per entry and slice
-(est.). Throughput is one group per cycle at any count.
+``ENTRIES`` is set to 80 in ``irf_pkg``, which makes register numbers 7
+bits wide. The first synthesis count, kept in the synthesis run record, is
+listed below. The total counts eight slices and the top's own logic.
+
+=======  ===========  ===========  ===========
+entries  slice cells  top's cells  total cells
+=======  ===========  ===========  ===========
+48       16,154       14,714       143,946
+56       17,229       15,775       153,607
+64       18,284       16,660       162,932
+72       19,948       20,287       179,871
+80       21,246       21,245       191,213
+=======  ===========  ===========  ===========
+
+The total grows by about 1,420 cells per entry near 80, so 230,000 cells
+would need about 107 entries. 80 is the allowed count nearest the planned
+size. Placement adds about 19% to the slice (25,278 placed cells at 80
+entries against 21,246 after synthesis), so the placed block comes to about
+225,000 cells. Each entry adds 9 storage flops, a clock gate, a 12-port
+write select and a leg of 20 read muxes to each slice. Throughput is one
+group per cycle at any count.
 
 11 Verification
 ===============

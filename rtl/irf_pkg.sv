@@ -8,7 +8,7 @@ package irf_pkg;
 `ifdef IRF_ENTRIES
   parameter int ENTRIES = `IRF_ENTRIES;
 `else
-  parameter int ENTRIES = 64;
+  parameter int ENTRIES = 80;
 `endif
   parameter int W = $clog2(ENTRIES);
 

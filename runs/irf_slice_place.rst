@@ -84,7 +84,16 @@ the core to the measured area and found the congestion of section 4. Runs
 3 and 4 picked the seed by a routability estimate of the legalized draws,
 which was unstable (run 4 kept the poor draw on a tie). Run 5 picks it by
 wire length. Run 6 also holds the north input registers under their pins
-and is the current result.
+and was the result at 64 entries.
+
+Run 7 is the first at 80 entries, the count chosen from the synthesis
+record. The core was scaled with the synthesized area (3,097.6 um2 against
+2,679.0 um2, 1.156 times) to 798 sites by 638 rows, 43.09 x 172.26 um
+(1:4.00). It placed 25,278 cells in 3,605.4 um2 plus 65.2 um2 of taps, at
+49.4% utilization, with the worst setup slack +133.7 ps (``par_err``
+outputs), +170.1 ps on the same-cycle path from ``res_data`` and +210.7 ps
+between registers. The north edge carries 438 pins at 7-bit register
+numbers. This is the outline frozen for the top's floorplan.
 
 The stages of run 6 take 0.5 s (2_floorplan), 0.3 s (3_scan), 0.3 s
 (4_pdn), 43 s (5_gplace, five placements), 0.3 s (6_stitch), 5.4 s

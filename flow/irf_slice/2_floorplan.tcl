@@ -14,11 +14,12 @@ read_sdc $build/1_synth.sdc
 # Outline
 # ----------------------------------------------------------------------
 
-# Core of 741 sites by 593 rows (40.01 x 160.11 um), sized from the cell
-# area after scan insertion and placement for 50% once the clock tree and
-# hold repair are in. runs/irf_slice_place.rst keeps the derivation.
-set core_sites 741
-set core_rows  593
+# Core of 798 sites by 638 rows (43.09 x 172.26 um) for 80 entries, sized
+# from the cell area after scan insertion and placement for 50% once the
+# clock tree and hold repair are in. runs/irf_slice_place.rst keeps the
+# derivation.
+set core_sites 798
+set core_rows  638
 set margin     0.54
 
 foreach library [[ord::get_db] getLibs] {
