@@ -200,7 +200,9 @@ because their data has not passed the file.
 A parity error is logged exactly when its operand is delivered, that is
 when ``opd_valid`` of its unit is high at the edge that ends the operand's
 cycle on ``opd_data``. A read that is cancelled by a core reset logs
-nothing, and a group that stalls is checked once, when it leaves S.
+nothing, and a group that stalls is checked once, when it leaves S. The
+one exception is an operand whose cycle on ``opd_data`` is the cycle in
+which ``rst_n`` falls: its error may or may not be logged.
 
 6.1 Error log
 -------------
@@ -226,7 +228,8 @@ next written result of that unit. An injection armed for a unit number of
 
 The armed request is a ``clk`` register that only the AXI reset clears. It
 survives a core reset and applies to the first written result of its unit
-after the core leaves reset.
+after the core leaves reset. A result of that unit arriving in the cycle in
+which ``rst_n`` falls may use it up, and is then lost with the reset.
 
 7 Resets
 ========

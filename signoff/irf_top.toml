@@ -2,7 +2,7 @@
 # irf_top.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include  = "signoff/irf_top.limits.toml"
+include  = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml"]
 design   = "design.json"
 patience = 3
 
