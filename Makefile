@@ -77,7 +77,9 @@ synth:       synth-slice synth-top
 # Each stage is flow/LEVEL/STAGE.tcl. It reads the result of the stage
 # before it and writes build/LEVEL/STAGE.odb and .def.
 STAGES = 1_synth.v:2_floorplan 2_floorplan.odb:3_scan 3_scan.odb:4_pdn \
-         4_pdn.odb:5_gplace 5_gplace.odb:6_stitch 6_stitch.odb:7_dplace
+         4_pdn.odb:5_gplace 5_gplace.odb:6_stitch 6_stitch.odb:7_dplace \
+         7_dplace.odb:8_cts 8_cts.odb:9_groute 9_groute.odb:10_droute \
+         10_droute.odb:11_finish
 
 # $(1) level, $(2) result of the stage before, $(3) stage
 define layout_stage
@@ -102,24 +104,51 @@ $(foreach stage,$(stage_names), \
   $(eval $(word 2,$(subst _, ,$(stage)))-top: build/irf_top/$(stage).odb))
 
 # ----------------------------------------------------------------------
-# Slice views
+# Slice back end
 # ----------------------------------------------------------------------
 
-# The top is floorplanned and synthesized against the LEF and Liberty
-# views of the placed slice.
-build/irf_slice/8_views.hash: build/irf_slice/7_dplace.odb FORCE | kit
-	@$(call stamp,flow/irf_slice/8_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_slice_func.sdc \
-	  build/irf_slice/7_dplace.odb,$(PNR) $(NUM_THREADS))
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWER  = openroad -no_init -no_splash -exit
 
-$(SLICE_SLOW_VIEW): build/irf_slice/8_views.hash
+# The slice's stages from the clock tree on run at 8 threads, whatever
+# the caller sets, so that another thread count does not redo them.
+# Private keeps the setting off the placement stages that they depend on.
+SLICE_BACK_END = $(foreach stage,8_cts 9_groute 10_droute 11_finish,build/irf_slice/$(stage).hash \
+                   build/irf_slice/$(stage).odb) build/irf_slice/12_views.hash $(SLICE_SLOW_VIEW)
+$(SLICE_BACK_END): private NUM_THREADS = 8
+
+# The top is synthesized and floorplanned against the LEF and Liberty
+# views of the routed slice, written by 12_views from final.odb.
+build/irf_slice/12_views.hash: build/irf_slice/11_finish.odb FORCE | kit
+	@$(call stamp,flow/irf_slice/12_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_slice_func.sdc \
+	  build/irf_slice/final.odb,$(PNR) $(NUM_THREADS))
+
+$(SLICE_SLOW_VIEW): build/irf_slice/12_views.hash
 	@mkdir -p build/irf_slice/logs
-	LEVEL=irf_slice $(PNR) flow/irf_slice/8_views.tcl 2>&1 | tee build/irf_slice/logs/8_views.log
+	LEVEL=irf_slice $(PNR) flow/irf_slice/12_views.tcl 2>&1 | tee build/irf_slice/logs/12_views.log
 
 build/irf_top/2_floorplan.hash: $(SLICE_SLOW_VIEW)
 
-.PHONY: views-slice slice top
+# GDS: the routed DEF with the kit's cell layouts
+build/irf_slice/final_gds.hash: build/irf_slice/11_finish.odb FORCE
+	@$(call stamp,scripts/merge_gds.py build/irf_slice/final.def $(TECH_LEF) $(SC_LEF) $(GDS_FILES),$(PYTHON))
+
+build/irf_slice/final.gds: build/irf_slice/final_gds.hash
+	@mkdir -p build/irf_slice/logs
+	$(PYTHON) scripts/merge_gds.py --def build/irf_slice/final.def --top irf_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) --gds $(GDS_FILES) \
+	  --out $@ 2>&1 | tee build/irf_slice/logs/final_gds.log
+
+# picture of the routed slice
+build/irf_slice/reports/final.png: build/irf_slice/final_gds.hash scripts/layout_picture.tcl
+	@mkdir -p $(@D) build/irf_slice/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/irf_slice/final.def PICTURE_FILE=$@ \
+	$(VIEWER) scripts/layout_picture.tcl > build/irf_slice/logs/final_png.log 2>&1
+
+.PHONY: views-slice gds-slice slice top
 views-slice: $(SLICE_SLOW_VIEW)
-slice:       views-slice
+gds-slice:   build/irf_slice/final.gds build/irf_slice/reports/final.png
+slice:       views-slice gds-slice
 top:         dplace-top
 
 # ----------------------------------------------------------------------
@@ -132,3 +161,9 @@ clean-slice:
 clean-top:
 	rm -rf build/irf_top build/irf_top-entries*
 clean: clean-slice clean-top
+
+# ----------------------------------------------------------------------
+# Tests and checks
+# ----------------------------------------------------------------------
+
+include tests/tests.mk
