@@ -102,7 +102,7 @@ set_output_delay {*}$axi_outside -min 0    $axi_outputs
 # Scan (north edge)
 # ----------------------------------------------------------------------
 
-# Scan ports are static in this mode. Chain 37 is captured by axi_clk,
+# Scan ports are static in this mode. Chain 38 is captured by axi_clk,
 # whose edges are a subset of clk's, so clk serves as its reference too.
 set_input_delay  {*}$outside -max 250 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]

@@ -50,7 +50,7 @@ of the top.
 In shift mode the clock controller must bypass the divider, so ``clk`` and
 ``axi_clk`` carry the same 100 MHz tester clock, with ``scan_en`` high. With
 the divider running, the ``axi_clk`` chain would move only one place for
-every two shift pulses. The block has 38 chains, assigned as in section 3 of
+every two shift pulses. The block has 39 chains, assigned as in section 3 of
 the Fiora-IRF interface. Both resets should be held high during shift,
 because the reset synchronizer flops are outside the chains.
 

@@ -80,14 +80,14 @@ s_axi_rresp        out  2            west   1,000 ps
 s_axi_rvalid       out  1            west   1,000 ps
 s_axi_rready       in   1            west   1,000 ps
 scan_en            in   1            north            scan shift enable, low in functional mode
-scan_in            in   38           north            scan chain inputs
-scan_out           out  38           north            scan chain outputs
+scan_in            in   39           north            scan chain inputs
+scan_out           out  39           north            scan chain outputs
 =================  ===  ===========  =====  ========  ==========================================
 
 ``axi_clk`` is ``clk`` divided by two outside the block, with rising edges
 aligned with every other ``clk`` edge. Scan chains 4k to 4k+3 belong to
-slice ``u_slice_k``. Chains 32 to 36 are the top's ``clk`` chains and chain
-37 is its ``axi_clk`` chain. In the RTL the scan outputs are driven low and
+slice ``u_slice_k``. Chains 32 to 37 are the top's ``clk`` chains and chain
+38 is its ``axi_clk`` chain. In the RTL the scan outputs are driven low and
 the chains are stitched after placement.
 
 4 Issue group

@@ -345,17 +345,19 @@ never gated. The test pin of each clock gate is tied to ``scan_en``.
 
 The design has full scan. Scan flops are swapped in after the floorplan, and
 the chains are stitched by location after global placement. The chains at
-the top ports, 38 in all, are listed below.
+the top ports, 39 in all, are listed below.
 
 ==============  ===========  ==================================
 chains          clock        registers
 ==============  ===========  ==================================
 4k to 4k + 3    ``clk``      the four chains of ``u_slice_k``
-32 to 36        ``clk``      ``clk`` registers of the top
-37              ``axi_clk``  the AXI slave
+32 to 37        ``clk``      ``clk`` registers of the top
+38              ``axi_clk``  the AXI slave
 ==============  ===========  ==================================
 
-No chain of the top is longer than a slice chain. The four synchronizer
+No chain of the top is longer than a slice chain. At 80 entries the top
+has about 2,950 ``clk`` flops, so six ``clk`` chains are needed to stay
+under the slice's 537. The four synchronizer
 flops are the only registers outside the chains.
 
 8 Floorplan

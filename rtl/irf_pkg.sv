@@ -21,7 +21,7 @@ package irf_pkg;
 
   // scan chains
   parameter int SLICE_CHAINS = 4;
-  parameter int TOP_CHAINS   = 6;
+  parameter int TOP_CHAINS   = 7;
   parameter int CHAINS       = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // bypass select: file flag, unit, stage

@@ -56,7 +56,7 @@ if {$level eq "irf_slice"} {
   set north_layers {M3 M5}
 } else {
   set top_layer   M7
-  set chains      38
+  set chains      39
   set south_ports {res_data opd_data opd_valid}
   set west_ports  {axi_clk axi_rst_n s_axi_*}
   set north_layers {}

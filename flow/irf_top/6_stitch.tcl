@@ -14,7 +14,7 @@ source flow/common/scan_stitch.tcl
 # Chains 32 to 36 take the clk flops and chain 37 the axi_clk flops. The
 # slices' chains 0 to 31 run through their own ports and are not touched.
 file mkdir $build/reports
-scan_stitch_chains {clk {32 33 34 35 36} axi_clk {37}} {} $build/reports/scan_chains.txt
+scan_stitch_chains {clk {32 33 34 35 36 37} axi_clk {38}} {} $build/reports/scan_chains.txt
 
 write_db  $build/6_stitch.odb
 write_def $build/6_stitch.def
