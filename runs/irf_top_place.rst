@@ -148,6 +148,7 @@ run  netlist      north   WNS    TNS   hold   util. N / S / chan  overflow
 8    20,920       30 um   +117   0     +25.3  32.3 / 13.0 / 4.5   0
 9    16,649       30 um   +182   0     +14.7  28.1 / 13.1 / 3.9   0
 10   16,760       30 um   +152   0     +25.2  27.3 / 13.0 / 4.0   0
+11   21,264       30 um   +100   0     +10.4  32.8 / 12.3 / 5.7   not run
 ===  ===========  ======  =====  ====  =====  ==================  ========
 
 In runs 1 to 6 the worst clk path ends at the provisional view's own
@@ -158,7 +159,12 @@ Run 3 held the channels to a low density in global placement. Run 4 lowered the
 placement density to 0.42 and was dropped. Runs 5 and 6 raised the north
 strip. Run 7 is the first on the slice views, run 8 keeps the netlist's
 logic in setup repair, run 9 follows a new netlist, and run 10, on newer
-slice views, is the current result. The worst hold slack is with ideal
+slice views, was the result at 64 entries. Run 11 is the first at 80
+entries, with the top's six ``clk`` chains and the views of the routed
+slice (43.09 x 172.26 um core), in a die of 418.01 x 207.63 um. It meets
+the clock with +100.5 ps at 7_dplace. The chains hold 492 or 493 flops
+(54 on ``axi_clk``), all shorter than the slice's 537, and the floorplan
+check passes all 16 targets. The worst hold slack is with ideal
 clocks and means little before the tree. Runs 7 to 10 placed the 2,048
 data port buffers in the south strip. SLVT cells were 3.6% in run 9 (989
 of 27,230 cells, taps aside) and 1.2% in run 10.

@@ -91,6 +91,9 @@ proc write_bump_sources {toml report} {
   puts $out "# bumps.toml: VDD and VSS bump feed points of the top"
   puts $out "# $rule"
   puts $out ""
+  puts $out "# Written by flow/irf_top/bumps.tcl from the die outline. The power"
+  puts $out "# grid stage stops when the committed copy differs from a new one."
+  puts $out ""
   puts $out "\[power.sources\]"
   foreach net {VDD VSS} {
     puts $out "$net = \["
