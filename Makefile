@@ -167,3 +167,4 @@ clean: clean-slice clean-top
 # ----------------------------------------------------------------------
 
 include tests/tests.mk
+include tests/sim.mk

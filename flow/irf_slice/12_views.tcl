@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# 8_views.tcl: abstract and timing views of the placed slice
+# 12_views.tcl: hand-off views of the routed slice
 # ----------------------------------------------------------------------
 
 set build build/irf_slice
@@ -18,12 +18,44 @@ set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 # without set_driving_cell.
 if {[info exists env(VIEW_CORNER)]} {
   set env(CORNER) $env(VIEW_CORNER)
-  read_db $build/7_dplace.odb
+  read_db $build/final.odb
   source flow/common/platform.tcl
 
-  set view_sdc $views/irf_slice_view.sdc
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set ::clock_tree_built 1
+  read_sdc $views/irf_slice_view.sdc
+  write_timing_model -library_name irf_slice_$corner -cell_name irf_slice \
+    $views/irf_slice_$corner.lib
+
+  # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+  if {$corner eq "SS"} {
+    write_spef $views/irf_slice.spef
+  }
+
+} else {
+
+  # --------------------------------------------------------------------
+  # Abstract and netlist
+  # --------------------------------------------------------------------
+
+  read_db $build/final.odb
+  write_abstract_lef -bloat_occupied_layers $views/irf_slice.lef
+
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
+      dict set physical $master 1
+    }
+  }
+  write_verilog -remove_cells [dict keys $physical] $views/irf_slice.v
+
+  # --------------------------------------------------------------------
+  # Constraints of the views
+  # --------------------------------------------------------------------
+
   set source [open constraints/irf_slice_func.sdc]
-  set copy   [open $view_sdc w]
+  set copy   [open $views/irf_slice_view.sdc w]
   foreach line [split [read $source] "\n"] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
       puts $copy $line
@@ -31,20 +63,6 @@ if {[info exists env(VIEW_CORNER)]} {
   }
   close $source
   close $copy
-  read_sdc $view_sdc
-
-  estimate_parasitics -placement
-  write_timing_model -library_name irf_slice_$corner -cell_name irf_slice \
-    $views/irf_slice_$corner.lib
-
-} else {
-
-  # --------------------------------------------------------------------
-  # Abstract
-  # --------------------------------------------------------------------
-
-  read_db $build/7_dplace.odb
-  write_abstract_lef -bloat_occupied_layers $views/irf_slice.lef
 
   # --------------------------------------------------------------------
   # Timing views
