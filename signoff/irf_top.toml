@@ -55,3 +55,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Port drivers, loads and scan budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan, functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+# scan, shift mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+# functional ports in shift mode, as in func
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+
+[[timing.port]]
+name      = "opd_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "grp_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.690]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]

@@ -1,3 +1,98 @@
 # ----------------------------------------------------------------------
 # tests.mk: project tests and own checks
 # ----------------------------------------------------------------------
+
+include tools/lec.mk
+
+SIGNOFF = signoff
+
+# Steps of make test, in order. The run stops at the first failure.
+TEST_STEPS = signoff-lock signoff-slice signoff-top test-entries ci-flow lec-slice \
+             early-slice early-top floorplan-slice floorplan-selftest
+
+.PHONY: test $(TEST_STEPS)
+
+# ----------------------------------------------------------------------
+# Sign-off groups without layout
+# ----------------------------------------------------------------------
+
+# An --only or --early run ends at best in SIGNOFF PARTIAL with exit 0,
+# and that is taken as a pass. Any other verdict fails.
+signoff_partial = $(SIGNOFF) run $(1) 2>&1 | tee $(2) && \
+  { tail -1 $(2) | grep -q '^SIGNOFF PARTIAL' || { echo "no SIGNOFF PARTIAL verdict in $(2)"; exit 1; }; }
+
+SIGNOFF_GROUPS = lock,design,bench,mutants
+
+signoff-lock:
+	$(SIGNOFF) lock
+
+signoff-slice:
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice.toml --only $(SIGNOFF_GROUPS) \
+	  --out build/signoff/ci-irf_slice,build/signoff/ci-irf_slice.log)
+
+signoff-top:
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top.toml --only $(SIGNOFF_GROUPS) \
+	  --out build/signoff/ci-irf_top,build/signoff/ci-irf_top.log)
+
+# ----------------------------------------------------------------------
+# Bench at each entry count
+# ----------------------------------------------------------------------
+
+TEST_ENTRIES = 48 64 80
+
+# Every count is run, so that one failure does not hide another.
+test-entries:
+	@status=0; for entries in $(TEST_ENTRIES); do \
+	  $(PYTHON) scripts/run_bench.py $$entries build/bench/entries$$entries || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------
+# Slice flow through scan stitching
+# ----------------------------------------------------------------------
+
+# Global placement fails on an unconstrained endpoint, a constraint that
+# matches nothing, a macro off the core or an unconnected supply pin.
+ci-flow: build/irf_slice/6_stitch.odb
+
+early-slice: build/irf_slice/6_stitch.odb
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice.toml --early build/irf_slice/6_stitch.def \
+	  --out build/signoff/ci-irf_slice.early,build/signoff/ci-irf_slice.early.log)
+
+# The top is only synthesized here, with the slice as a black box.
+early-top: build/irf_top/1_synth.v
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top.toml --early build/irf_top/1_synth.v \
+	  --out build/signoff/ci-irf_top.early,build/signoff/ci-irf_top.early.log)
+
+floorplan-slice: build/irf_slice/6_stitch.odb
+	FLOORPLAN_DB=$< FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
+	  $(PNR) scripts/check_floorplan.tcl
+
+floorplan-selftest: build/irf_slice/6_stitch.odb
+	scripts/check_floorplan_selftest.sh "$(PNR)" $<
+
+# ----------------------------------------------------------------------
+# All steps
+# ----------------------------------------------------------------------
+
+test:
+	@passed=0; failed=0; summary=""; begin=$$(date +%s); \
+	for step in $(TEST_STEPS); do \
+	  if [ $$failed -gt 0 ]; then \
+	    summary+=$$(printf '%-20s %-8s' $$step "not run")$$'\n'; continue; \
+	  fi; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  summary+=$$(printf '%-20s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))$$'\n'; \
+	done; \
+	echo; echo "=== summary"; printf '%s' "$$summary"; \
+	printf '%-20s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
