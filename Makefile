@@ -149,7 +149,41 @@ build/irf_slice/reports/final.png: build/irf_slice/final_gds.hash scripts/layout
 views-slice: $(SLICE_SLOW_VIEW)
 gds-slice:   build/irf_slice/final.gds build/irf_slice/reports/final.png
 slice:       views-slice gds-slice
-top:         dplace-top
+top:         gds-top
+
+# ----------------------------------------------------------------------
+# Top back end
+# ----------------------------------------------------------------------
+
+# The top's stages from the clock tree on run at 8 threads, as the
+# slice's do, without redoing its placement stages.
+TOP_BACK_END = $(foreach stage,8_cts 9_groute 10_droute 11_finish,build/irf_top/$(stage).hash \
+                 build/irf_top/$(stage).odb)
+$(TOP_BACK_END): private NUM_THREADS = 8
+
+# GDS: the routed top with the kit's cells and the routed slice. The
+# slice's GDS is hashed, not made, so that the top never rebuilds it.
+TOP_LEF = $(TECH_LEF) $(SC_LEF) $(SLICE_VIEWS)/irf_slice.lef
+TOP_GDS = $(GDS_FILES) build/irf_slice/final.gds
+
+build/irf_top/final_gds.hash: build/irf_top/11_finish.odb FORCE
+	@$(call stamp,scripts/merge_gds.py build/irf_top/final.def $(TOP_LEF) $(TOP_GDS),$(PYTHON))
+
+build/irf_top/final.gds: build/irf_top/final_gds.hash
+	@mkdir -p build/irf_top/logs
+	$(PYTHON) scripts/merge_gds.py --def build/irf_top/final.def --top irf_top \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEF) --gds $(TOP_GDS) \
+	  --out $@ 2>&1 | tee build/irf_top/logs/final_gds.log
+
+# picture of the routed top, at 0.6 um a pixel
+build/irf_top/reports/final.png: build/irf_top/final_gds.hash scripts/layout_picture.tcl
+	@mkdir -p $(@D) build/irf_top/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/irf_top/final.def PICTURE_FILE=$@ \
+	PICTURE_RESOLUTION=0.6 SC_LEF="$(SC_LEF) $(SLICE_VIEWS)/irf_slice.lef" \
+	$(VIEWER) scripts/layout_picture.tcl > build/irf_top/logs/final_png.log 2>&1
+
+.PHONY: gds-top
+gds-top: build/irf_top/final.gds build/irf_top/reports/final.png
 
 # ----------------------------------------------------------------------
 # Cleaning
@@ -168,3 +202,4 @@ clean: clean-slice clean-top
 
 include tests/tests.mk
 include tests/sim.mk
+include flow/handoff.mk
