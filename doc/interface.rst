@@ -247,9 +247,8 @@ low, so no group is accepted and no operand is delivered. Every operation in
 flight is cancelled: its operands are not delivered, its reads log nothing,
 and its writes may or may not reach the file. After the reset every register
 is unwritten and ready. ``grp_stall`` stays high until the core logic has
-left reset, and the first group can be accepted at the first edge at which
-``grp_stall`` is low, which is the fourth ``clk`` edge after ``rst_n``
-rises at the latest. The error log, the armed injection and the AXI slave
+left reset: it falls just after the third ``clk`` edge after ``rst_n``
+rises, so the first group can be accepted at the fourth edge. The error log, the armed injection and the AXI slave
 are not affected.
 
 7.2 AXI reset
@@ -260,8 +259,8 @@ From the moment ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
 in progress is dropped without a response. The error log is cleared and
 the injection is disarmed. Errors delivered while the AXI domain is in
 reset are not logged. The ready signals rise again once the AXI logic has
-left reset, at the fourth ``axi_clk`` edge after ``axi_rst_n`` rises at
-the latest, and a transfer can be accepted at that edge. The core path is
+left reset, just after the third ``axi_clk`` edge after ``axi_rst_n``
+rises, so a transfer can be accepted at the fourth edge. The core path is
 not affected.
 
 8 AXI4-Lite registers
