@@ -1,3 +1,200 @@
 # ----------------------------------------------------------------------
 # handoff.mk: hand-off views and the full sign-off of both levels
 # ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# The top is read from its routed database once that exists, and from
+# the globally routed one with estimated wires until then. No database
+# is a prerequisite, so that no layout stage is started from here.
+FLAT_DIR    = build/flat_timing
+FLAT_TOP_DB = $(firstword $(wildcard build/irf_top/final.odb) build/irf_top/9_groute.odb)
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: | kit
+	FLAT_DIR=$(FLAT_DIR) FLAT_TOP_DB=$(FLAT_TOP_DB) $(PNR) scripts/flat_timing.tcl
+
+# Two broken inputs, each of which must fail: the func SDC with clk at
+# 1,000 ps, and a slice SPEF read onto an instance that does not exist.
+# Both are timed in func at SS alone, from the top's netlist and
+# parasitics of the last flat-timing run.
+FLAT_SELFTEST = build/flat_timing_selftest
+
+SELFTEST_TOP = FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_NETLIST=$(FLAT_DIR)/irf_top.v \
+               FLAT_TOP_SPEF=$(FLAT_DIR)/irf_top.spef
+
+flat-timing-selftest: | kit
+	@test -s $(FLAT_DIR)/irf_top.spef || { echo "SELFTEST FAIL: run make flat-timing first"; exit 1; }
+	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
+	sed 's/-name clk *-period 1250/-name clk -period 1000/' constraints/irf_top_func.sdc \
+	  > $(FLAT_SELFTEST)/func_1000.sdc
+	@grep -q 'period 1000 ' $(FLAT_SELFTEST)/func_1000.sdc || { echo "SELFTEST FAIL: the period was not changed"; exit 1; }
+	@if $(SELFTEST_TOP) FLAT_DIR=$(FLAT_SELFTEST)/period FLAT_SDC_FUNC=$(FLAT_SELFTEST)/func_1000.sdc \
+	    $(PNR) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/period.log 2>&1; then \
+	  echo "SELFTEST FAIL: flat timing passed with clk at 1,000 ps"; exit 1; \
+	fi
+	@grep -q '^func SS: setup slack -' $(FLAT_SELFTEST)/period/summary.rpt || \
+	 { echo "SELFTEST FAIL: the 1,000 ps run failed, but not on setup at SS"; tail -20 $(FLAT_SELFTEST)/period.log; exit 1; }
+	@if $(SELFTEST_TOP) FLAT_DIR=$(FLAT_SELFTEST)/path \
+	    FLAT_SLICE_PATHS="u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_9" \
+	    $(PNR) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/path.log 2>&1; then \
+	  echo "SELFTEST FAIL: flat timing passed with slice parasitics on u_slice_9"; exit 1; \
+	fi
+	@grep -q 'FLAT FAIL: slice parasitics for u_slice_9' $(FLAT_SELFTEST)/path.log || \
+	 { echo "SELFTEST FAIL: the u_slice_9 run failed, but not on its SPEF path"; tail -20 $(FLAT_SELFTEST)/path.log; exit 1; }
+	@grep -h -A3 'FLAT TIMING FAIL' $(FLAT_SELFTEST)/period/summary.rpt
+	@grep -h -m 2 'FLAT FAIL' $(FLAT_SELFTEST)/path.log
+	@echo "selftest: the tightened period and the unmatched SPEF path fail as they must"
+
+# ----------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------
+
+# Maps are drawn from each level's sign-off results. A missing or
+# unparsed file fails its level, and the other level is drawn all the same.
+SIGNOFF_SLICE_OUT = build/signoff/irf_slice-backend
+SIGNOFF_TOP_OUT   = build/signoff/irf_top-backend
+IR_MAPS           = build/ir_maps
+
+.PHONY: ir-maps ir-maps-selftest
+ir-maps:
+	@status=0; \
+	$(PYTHON) scripts/ir_map.py irf_slice $(SIGNOFF_SLICE_OUT)/ir build/irf_slice/final.def $(IR_MAPS) || status=1; \
+	$(PYTHON) scripts/ir_map.py irf_top $(SIGNOFF_TOP_OUT)/ir build/irf_top/final.def $(IR_MAPS) || status=1; \
+	exit $$status
+
+# A voltage file with a field that is not a number, and a folder without
+# VSS.voltage.csv, must both fail.
+IR_SELFTEST = build/ir_maps_selftest
+
+ir-maps-selftest:
+	@rm -rf $(IR_SELFTEST) && mkdir -p $(IR_SELFTEST)/bad $(IR_SELFTEST)/missing
+	@cp tests/cases/ir_bad_voltage.csv $(IR_SELFTEST)/bad/VDD.voltage.csv
+	@cp tests/cases/ir_bad_voltage.csv $(IR_SELFTEST)/bad/VSS.voltage.csv
+	@head -3 tests/cases/ir_bad_voltage.csv > $(IR_SELFTEST)/missing/VDD.voltage.csv
+	@if $(PYTHON) scripts/ir_map.py irf_slice $(IR_SELFTEST)/bad build/irf_slice/final.def \
+	    $(IR_SELFTEST)/out > $(IR_SELFTEST)/bad.log; then \
+	  echo "SELFTEST FAIL: an unparsed voltage passed"; exit 1; \
+	fi
+	@grep -q 'IR MAP FAIL: .* line 4: unparsed values' $(IR_SELFTEST)/bad.log || \
+	 { echo "SELFTEST FAIL: the bad file failed, but not on its line 4"; cat $(IR_SELFTEST)/bad.log; exit 1; }
+	@if $(PYTHON) scripts/ir_map.py irf_slice $(IR_SELFTEST)/missing build/irf_slice/final.def \
+	    $(IR_SELFTEST)/out > $(IR_SELFTEST)/missing.log; then \
+	  echo "SELFTEST FAIL: a missing VSS file passed"; exit 1; \
+	fi
+	@grep -q 'IR MAP FAIL: cannot read .*VSS.voltage.csv' $(IR_SELFTEST)/missing.log || \
+	 { echo "SELFTEST FAIL: the missing file failed, but not on VSS"; cat $(IR_SELFTEST)/missing.log; exit 1; }
+	@cat $(IR_SELFTEST)/bad.log $(IR_SELFTEST)/missing.log
+	@echo "selftest: the unparsed voltage and the missing file fail as they must"
+
+# ----------------------------------------------------------------------
+# Views of the routed top
+# ----------------------------------------------------------------------
+
+TOP_VIEWS     = build/irf_top/views
+TOP_SLOW_VIEW = $(TOP_VIEWS)/irf_top_SS.lib
+
+$(TOP_SLOW_VIEW) build/irf_top/12_views.hash: private NUM_THREADS = 8
+
+build/irf_top/12_views.hash: build/irf_top/11_finish.odb FORCE | kit
+	@$(call stamp,flow/irf_top/12_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_top_func.sdc \
+	  build/irf_top/final.odb $(wildcard $(SLICE_VIEWS)/*.lib),$(PNR) $(NUM_THREADS))
+
+$(TOP_SLOW_VIEW): build/irf_top/12_views.hash
+	@mkdir -p build/irf_top/logs
+	LEVEL=irf_top $(PNR) flow/irf_top/12_views.tcl 2>&1 | tee build/irf_top/logs/12_views.log
+
+.PHONY: views-top
+views-top: $(TOP_SLOW_VIEW)
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# GDS, abstract, Liberty of three corners, netlist, SPEF and the SDC of
+# both modes, for each level. ASAP7 has one set of extraction rules, so
+# one SPEF serves every corner.
+HANDOFF = build/handoff
+
+handoff_files = build/$(1)/final.gds build/$(1)/views/$(1).lef \
+  $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) \
+  build/$(1)/views/$(1).v build/$(1)/views/$(1).spef \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+.PHONY: handoff
+handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(TOP_SLOW_VIEW)
+	@rm -rf $(HANDOFF)
+	@for level in irf_slice irf_top; do mkdir -p $(HANDOFF)/$$level; done
+	cp build/irf_slice/final.gds $(HANDOFF)/irf_slice/irf_slice.gds
+	cp $(filter-out %.gds,$(call handoff_files,irf_slice)) $(HANDOFF)/irf_slice/
+	cp build/irf_top/final.gds $(HANDOFF)/irf_top/irf_top.gds
+	cp $(filter-out %.gds,$(call handoff_files,irf_top)) $(HANDOFF)/irf_top/
+	cd $(HANDOFF) && sha256sum irf_slice/* irf_top/* > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
+
+# ----------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------
+
+# Both levels are built to GDS, the slice first, and the run stops if
+# either build fails. Every check after that runs, so that one failure
+# does not hide another, and the target fails if any of them fails.
+SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
+SIGNOFF_CHECKS = signoff-run-slice signoff-run-top floorplan-slice-final floorplan-top-final \
+                 cell-count flat-timing scan-sim reset-xcheck ir-maps
+
+# Under make -n the loop still runs, with each step only printed.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+.PHONY: signoff $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
+
+signoff-build-slice: views-slice gds-slice
+signoff-build-top: gds-top
+
+# A full run ends in SIGNOFF PASS, and any other verdict fails.
+signoff_full = $(SIGNOFF) run $(1) --out $(2) 2>&1 | tee $(2).log && \
+  { tail -1 $(2).log | grep -q '^SIGNOFF PASS' || { echo "no SIGNOFF PASS verdict in $(2).log"; exit 1; }; }
+
+signoff-run-slice:
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_slice.toml,$(SIGNOFF_SLICE_OUT))
+
+signoff-run-top:
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_top.toml,$(SIGNOFF_TOP_OUT))
+
+floorplan-slice-final:
+	FLOORPLAN_DB=build/irf_slice/final.odb FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
+	  $(PNR) scripts/check_floorplan.tcl
+
+# No chain of the top may be longer than the shortest slice chain.
+floorplan-top-final:
+	FLOORPLAN_DB=build/irf_top/final.odb FLOORPLAN_LEVEL=irf_top FLOORPLAN_FLOW=flow/irf_top/2_floorplan.tcl \
+	  FLOORPLAN_SLICE_CHAIN=$$(awk '/^chain / {print $$NF}' build/irf_slice/reports/scan_chains.txt | sort -n | head -1) \
+	  $(PNR) scripts/check_floorplan.tcl
+
+cell-count:
+	$(PYTHON) scripts/count_cells.py build/irf_slice/final.def build/irf_top/final.def
+
+signoff:
+	@failed=0; built=""; summary=""; begin=$$(date +%s); \
+	for step in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
+	  if [ $$failed -gt 0 ] && [ -z "$$built" ]; then \
+	    summary+=$$(printf '%-24s %-8s' $$step "not run")$$'\n'; continue; \
+	  fi; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  if [ $$step = $(lastword $(SIGNOFF_BUILD)) ] && [ $$failed -eq 0 ]; then built=1; fi; \
+	  summary+=$$(printf '%-24s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))$$'\n'; \
+	done; \
+	echo; echo "=== sign-off summary$(if $(DRY_RUN), of a dry run: no step was run)"; \
+	printf '%s' "$$summary"; \
+	printf '%-24s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
+	echo "$$failed failed"; \
+	[ $$failed -eq 0 ]
