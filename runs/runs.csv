@@ -8,3 +8,18 @@ irf_slice,route-4,8_cts,,,,,,,hold margin 15 ps; hold cells on the shared res_da
 irf_slice,route-5,8_cts,96.8,0,15.2,,,3756.3,stage 1 branch cells; shared path frozen through repair
 irf_slice,route-5,9_groute,81.0,0,12.4,0,,3756.3,
 irf_slice,route-5,11_finish,100.3,0,14.0,0,0,3756.3,routed and extracted; 50.6% utilization; signed off in part
+irf_top,route-1,8_cts,29.2,0,10.0,,,4589.2,LVT chain of four HB4 cells at the axi_clk root; gap -7.2 ps at SS and +13.1 ps at FF; 961 hold cells
+irf_top,route-2,8_cts,54.7,0,10.0,,,4585.8,LVT chain of three HB4 and three BUFx2; gap +0.2 ps at SS and +16.6 ps at FF
+irf_top,route-3,8_cts,14.1,0,10.0,,,,SLVT chain of seven cells; gap +0.9 ps at SS and +3.4 ps at FF; worst path scan_en to u_slice_2
+irf_top,route-3,9_groute,-222.8,-2465.9,-37.1,944,,,adjustment 0.15 and no repair; clk trunks 76 ps over the estimate of the tree
+irf_top,route-4,8_cts,12.6,0,9.9,,,4600.3,scan_en branch of its own to the slices; 967 hold cells
+irf_top,route-4,9_groute,-50.1,-157.7,-16.4,67,,,repair_design on routed estimates added 11044 buffers and 4144 hold cells
+irf_top,route-5,9_groute,4.8,0,4.5,27,,,repair_timing; hold margin 2 ps added 3349 delay cells
+irf_top,route-6,9_groute,-18.2,-29.9,-11.1,29,,,setup repair alone and a full second route
+irf_top,route-7,9_groute,42.1,0,0.1,21,,,incremental second route; axi_clk chain lengthened by four cells; adjustment 0.05
+irf_top,route-8,9_groute,42.8,0,-0.1,0,,,adjustment 0
+irf_top,route-8,10_droute,,,,0,44,,one call of 24 rounds in 20 min; violations at the north-west corner of u_slice_3
+irf_top,route-9,10_droute,,,,0,9,,second call
+irf_top,route-10,9_groute,46.6,0,-11.8,0,,,cells over the monitor channel padded by one site; 17983 tracks over 115% against 9865; dropped
+irf_top,route-11,10_droute,,,,0,6,,four calls in 45 min; six shorts left by u_slice_3
+irf_top,route-11,11_finish,28.9,0,1.4,0,6,4674.8,routed and extracted from the open route; four detoured nets over the slew limit
