@@ -45,9 +45,13 @@ def merge_cells(layout, gds_files, top_name):
 
     # Cells of the DEF's instances are empty placeholders at this point, and
     # reading the kit's GDS into the same layout fills them by name.
+    # A cell that an earlier file has drawn is skipped in later ones, since
+    # a block's GDS carries the kit cells it uses and would draw them twice.
     placed = {layout.cell(index).name for index in top.each_child_cell()}
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in gds_files:
-        layout.read(path)
+        layout.read(path, options)
 
     empty = sorted(name for name in placed if layout.cell(name).is_empty())
     if empty:
