@@ -10,8 +10,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. Findings R1 to R21 come from that
 review and S1 to S4 from a second review of the plan. Every finding has a
-covering test or run, listed below with the fix or the reason for none. A
-run marked planned does not exist yet.
+covering test or run, listed below with the fix or the reason for none. All of
+them have been run at least once; the run records in runs/ give the
+results.
 
 ====  ========================================  ========  ========================================  ==================================
 ref   failing case                              severity  fix                                       covered by
@@ -28,8 +29,8 @@ R2    M0 writes r5 at edge 1 and I0 writes      serious   The select follows the
       but the tag compare picked M0's                     by issue order.
       cancelled result in stage 3.
 R3    The file is never reset. After a reset    serious   A written bit per register, cleared by    ``hazards``, testbench on the
-      every register was ready, nearly every              the core reset, turns the check off for   netlist from random states
-      read of an unwritten entry raised a                 unwritten registers, whose value is       (planned)
+      every register was ready, nearly every              the core reset, turns the check off for   slice netlists from random
+      read of an unwritten entry raised a                 unwritten registers, whose value is       states (sign-off gatesim)
       parity error, and the count went                    unspecified.
       unknown.
 R4    Log registers gated by their valids kept  serious   A gated register with a reset or clear    ``axi_reset`` with a non-zero log,
@@ -50,14 +51,14 @@ R7    ``opd_valid`` on the north edge had to    minor     Pins on the south edge
 R8    The outline was sized at 50% from the     minor     The outline is sized from the area after  floorplan check (utilization),
       synthesized area, so the placed slice               scan and first placement, and 50% is      slice placement record
       would read 57 to 66%.                               measured on the placed and routed slice.
-R9    With the divider running in shift, N      minor     The clock controller bypasses the         scan shift simulation (planned)
+R9    With the divider running in shift, N      minor     The clock controller bypasses the         scan shift simulation
       pulses moved the ``axi_clk`` chain only             divider in shift.
       N/2 places.
 R10   An injection used up on an even ``clk``   minor     Events to ``axi_clk`` are held to its     ``parity`` (injection on even and
       edge gave a done pulse that both                    next edge, and one-shots are consumed on  odd edges)
       ``axi_clk`` edges missed, so the next               the ``clk`` side.
       write was injected too.
-R11   The sign-off rule on port registers       minor     The flat timing script holds them within  flat timing script (planned)
+R11   The sign-off rule on port registers       minor     The flat timing script holds them within  flat timing script
       leaves the slices' clock pins out at the            5% of the period at SS and FF.
       top, so nothing held the slices' port
       registers to the top's mean arrival.
@@ -74,22 +75,22 @@ R14   The S-cycle stall loop missed by 26 to    serious   A ready bit per regist
       600 ps.
 R15   The north strip, the south strip with     serious   Rails and straps from M7 in the strips    top placement record (supply
       2,048 port buffers and the monitor                  and channels, their M6 counted against    connections), top IR check
-      channel had no supply.                              the select trunk.                         (planned)
+      channel had no supply.                              the select trunk.
 R16   A flattened OR of all bypass sources      minor     The 12:1 AND-OR and the registered        slice placement record, flat
-      took 617 ps and failed by 28 ps at a                2:1 select are kept through synthesis     timing script (planned)
+      took 617 ps and failed by 28 ps at a                2:1 select are kept through synthesis     timing script
       600 ps slice input delay.                           (414 ps), and the slice budgets are
                                                           derived.
-R17   M5 and M6 straps at 10.8 um gave 1.74 to  minor     Straps at about 6 um pitch or less.       slice IR check (planned)
+R17   M5 and M6 straps at 10.8 um gave 1.74 to  minor     Straps at about 6 um pitch or less.       slice IR check
       1.98% against the slice's 1.0% share.
 R18   ``clk`` registers sit 350 to 480 ps into  minor     A delay at the ``axi_clk`` root, sized    top timing after clock tree at SS
-      the tree and a bare ``axi_clk`` tree at             at SS and checked at FF.                  and FF (planned)
+      the tree and a bare ``axi_clk`` tree at             at SS and checked at FF.                  and FF, flat timing script
       100 to 150 ps, so every crossing bit
       needed about 300 ps of hold padding.
 R19   The top's own logic is nearer 18,000 to   minor     None needed, because it is within the     first synthesis count
       20,000 cells than 14,000.                           top's cell limit. The estimate is
                                                           corrected at the first synthesis.
 R20   With a zero minimum delay on              minor     Hold buffers on the stage 1 branch only,  slice hold at FF, flat timing
-      ``res_data``, a stage 1 flop clocked                never on the same-cycle path.             script (planned)
+      ``res_data``, a stage 1 flop clocked                never on the same-cycle path.             script
       62.5 ps late had about -40 ps of hold at
       FF.
 R21   The trunk could not cross the keep-out    minor     The keep-out stays in the monitor         floorplan check (keep-out)
@@ -102,7 +103,7 @@ S1    I0 writes r5 at edge 1 and                serious   An older write is canc
       the file.
 S2    The same cancellation let a power virus   serious   The rule of S1, which gives twelve real   ``workload`` (every write read
       that rotates through 64 registers cancel            writes a cycle.                           back through the file), slice and
-      every write, so the IR check would run                                                        top IR checks (planned)
+      every write, so the IR check would run                                                        top IR checks
       with the array's clock gates shut.
 S3    A branch without a link and an empty      serious   A new input ``grp_op_valid`` (12 bits,    ``random`` (branch without a link,
       B0 slot gave the same inputs, so                    north edge, 625 ps). ``opd_valid[u]`` is  empty slots with stray valid bits)

@@ -321,3 +321,29 @@ run. Hold at FF is met by 2.2 ps only, with no margin for the 4 to
 check above shows the slices' port registers close to the top's mean.
 The flat check reads the top's SPEF and the slice SPEF for each copy,
 but times only clock arrivals, not data paths across the boundary.
+
+8 Route closure
+===============
+
+The six shorts of run 11 lay where the monitor channel's wires come up
+into the north strip beside ``u_slice_3``. Global placement had packed the
+S-stage logic into the strip over the channel, the nearest free rows to
+the centre. Run 12 holds the strip from x = 130 um to 190 um to a density
+of 35% during global placement, as the channels already were, and lifts
+the limit afterwards. The cell area in that part of the strip went from
+the previous run's crowding to 25.3% at 7_dplace and 29.5% at 9_groute,
+and the router then finished with no violation in about 8 minutes,
+against 45 minutes and six shorts before. The figures of run 12 at
+11_finish are listed below, in ps, from the flow's own extraction.
+
+==========  ========  =======  ========  =======
+run         setup SS  hold SS  setup FF  hold FF
+==========  ========  =======  ========  =======
+11          +28.9     ..       ..        +1.4
+12          +93.4     +13.6    +345.8    -5.5
+==========  ========  =======  ========  =======
+
+Run 12 left ten hold misses at FF of up to 5.5 ps, all from
+``u_issue.issue_src`` to the T-stage registers ``u_bypass_ctrl.rd_addr``,
+which sit behind a clock gate. They are fixed by an ECO on the routed
+database in the next stage.

@@ -97,6 +97,15 @@ foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
   lappend channel_limits [create_blockage -region $region -max_density 20]
 }
 
+# The monitor channel's wires come up into the north strip at the north
+# west corner of u_slice_3, where the first routed top kept six shorts
+# under a strip 71% full. The strip over the channel and its neighbours
+# is held to a lower density while the cells are spread, so that the wires
+# find room there. The limit goes afterwards with the channels' ones.
+set slice_top [ord::dbu_to_microns [lindex $spans 0 3]]
+set die_top   [ord::dbu_to_microns [[$block getDieArea] yMax]]
+lappend channel_limits [create_blockage -region [list 130 $slice_top 190 $die_top] -max_density 35]
+
 # The rows outside the slices hold over five times the top's cell area.
 # A target of 0.55 keeps the S stage compact in the north strip.
 global_placement -timing_driven -routability_driven -density 0.55
