@@ -81,6 +81,9 @@ STAGES = 1_synth.v:2_floorplan 2_floorplan.odb:3_scan 3_scan.odb:4_pdn \
          7_dplace.odb:8_cts 8_cts.odb:9_groute 9_groute.odb:10_droute \
          10_droute.odb:11_finish
 
+# The top has one more: hold fixes on its routed database.
+TOP_STAGES = $(STAGES) 11_finish.odb:12_eco
+
 # $(1) level, $(2) result of the stage before, $(3) stage
 define layout_stage
 build/$(1)/$(3).hash: build/$(1)/$(2) FORCE | kit
@@ -93,7 +96,7 @@ build/$(1)/$(3).odb: build/$(1)/$(3).hash
 endef
 
 $(foreach level,irf_slice irf_top, \
-  $(foreach step,$(STAGES), \
+  $(foreach step,$(if $(filter irf_top,$(level)),$(TOP_STAGES),$(STAGES)), \
     $(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step)))))))
 
 # short names: floorplan-slice, gplace-top and so on
@@ -102,6 +105,8 @@ $(foreach stage,$(stage_names), \
   $(eval .PHONY: $(word 2,$(subst _, ,$(stage)))-slice $(word 2,$(subst _, ,$(stage)))-top) \
   $(eval $(word 2,$(subst _, ,$(stage)))-slice: build/irf_slice/$(stage).odb) \
   $(eval $(word 2,$(subst _, ,$(stage)))-top: build/irf_top/$(stage).odb))
+.PHONY: eco-top
+eco-top: build/irf_top/12_eco.odb
 
 # ----------------------------------------------------------------------
 # Slice back end
@@ -157,16 +162,17 @@ top:         gds-top
 
 # The top's stages from the clock tree on run at 8 threads, as the
 # slice's do, without redoing its placement stages.
-TOP_BACK_END = $(foreach stage,8_cts 9_groute 10_droute 11_finish,build/irf_top/$(stage).hash \
+TOP_BACK_END = $(foreach stage,8_cts 9_groute 10_droute 11_finish 12_eco,build/irf_top/$(stage).hash \
                  build/irf_top/$(stage).odb)
 $(TOP_BACK_END): private NUM_THREADS = 8
 
-# GDS: the routed top with the kit's cells and the routed slice. The
-# slice's GDS is hashed, not made, so that the top never rebuilds it.
+# GDS: the routed top after its ECO, with the kit's cells and the routed
+# slice. The slice's GDS is hashed, not made, so that the top never
+# rebuilds it.
 TOP_LEF = $(TECH_LEF) $(SC_LEF) $(SLICE_VIEWS)/irf_slice.lef
 TOP_GDS = $(GDS_FILES) build/irf_slice/final.gds
 
-build/irf_top/final_gds.hash: build/irf_top/11_finish.odb FORCE
+build/irf_top/final_gds.hash: build/irf_top/12_eco.odb FORCE
 	@$(call stamp,scripts/merge_gds.py build/irf_top/final.def $(TOP_LEF) $(TOP_GDS),$(PYTHON))
 
 build/irf_top/final.gds: build/irf_top/final_gds.hash

@@ -347,3 +347,58 @@ Run 12 left ten hold misses at FF of up to 5.5 ps, all from
 ``u_issue.issue_src`` to the T-stage registers ``u_bypass_ctrl.rd_addr``,
 which sit behind a clock gate. They are fixed by an ECO on the routed
 database in the next stage.
+
+9 Run 13: hold ECO
+==================
+
+The top was routed again after the strip over the monitor channel was
+held to a lower density in ``5_gplace``, and closed with 0 router
+violations. Its finish report met setup everywhere but missed hold at
+FF by up to 5.5 ps on the T-stage registers behind their clock gate:
+14 ends of ``u_bypass_ctrl.rd_addr[*]``, 6 D inputs from
+``u_issue.issue_src[*]`` and 8 SI inputs of scan links. ``12_eco``
+mends them on the routed database. It times ``11_finish.odb`` in a
+session of its own (extraction drops the router's patches), puts one
+HB1xp67 (RVT) on the D or SI pin of each failing end, where setup at
+SS had over 1,000 ps to spare, legalizes only the new cells with every
+other cell locked, fills the rows again, and routes only the touched
+nets in an incremental session. The stage fails on any router
+violation, wiring fault, unfilled row, setup miss at SS or hold miss
+at FF. Timing is from the flow's extraction, with both corners loaded
+as in ``8_cts`` and ``11_finish``; slack in ps.
+
+=======================  ========  =======  ========  =======
+all paths                setup SS  hold SS  setup FF  hold FF
+=======================  ========  =======  ========  =======
+before, ``11_finish``    +93.4     +13.6    +345.8    -5.5
+after, ``12_eco``        +93.4     +24.9    +345.8    +0.1
+=======================  ========  =======  ========  =======
+
+The mended ends came out at +7.6 to +14.5 ps of hold at FF and lost
+28 to 34 ps of their setup slack at SS (973 ps left at the least).
+The worst hold end at FF is now an untouched one,
+``launch_mask[3]`` to ``rd_addr[41]``, at +0.1 ps.
+
+=================================  ==========================
+figure                             run 13
+=================================  ==========================
+delay cells added                  14 (0.82 um2)
+nets rerouted                      28 (14 cut, 14 new)
+decap and filler placed again      95,542 (95,541 before)
+router violations, check           0 and 0
+wiring faults                      0
+stage time                         12 s (8 threads)
+=================================  ==========================
+
+Flat timing across both levels (``make flat-timing``, 1 min 50 s)
+meets setup (+116.0 ps at SS, +345.9 at FF) and hold at SS (+4.6), but
+misses hold at FF by 12.5 ps (TNS -33.7 ps) in both modes, on 11 ends
+of top registers in ``u_bypass_ctrl`` and ``u_issue``. The worst are
+the scan links from ``scan_in[34]``, ``[37]`` and ``[36]`` (-12.5,
+-6.9 and -4.5 ps). None of them is an ECO end or shares a net with
+one. The flat session launches the ports at 257.0 ps of clock at FF,
+the top alone at 270.5 ps, where the same three paths meet by +1.0,
++6.5 and +9.0 ps. The difference lies in the ports' mean-arrival
+budget, not the ECO, and is left open: either the budget is settled
+between the two timings, or a second ECO round gives the ends of port
+paths about 14 ps of hold margin at FF.

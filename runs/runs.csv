@@ -23,3 +23,4 @@ irf_top,route-9,10_droute,,,,0,9,,second call
 irf_top,route-10,9_groute,46.6,0,-11.8,0,,,cells over the monitor channel padded by one site; 17983 tracks over 115% against 9865; dropped
 irf_top,route-11,10_droute,,,,0,6,,four calls in 45 min; six shorts left by u_slice_3
 irf_top,route-11,11_finish,28.9,0,1.4,0,6,4674.8,routed and extracted from the open route; four detoured nets over the slew limit
+irf_top,route-12,12_eco,93.4,0,0.1,,0,4916.7,14 HB1xp67 on the D and SI pins of the rd_addr hold misses (-5.5 ps at FF); 28 nets rerouted; flat timing still misses hold at FF by 12.5 ps on port paths

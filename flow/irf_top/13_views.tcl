@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# 12_views.tcl: hand-off views of the routed top
+# 13_views.tcl: hand-off views of the routed top
 # ----------------------------------------------------------------------
 
 set build build/irf_top

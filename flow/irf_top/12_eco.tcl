@@ -1,0 +1,290 @@
+# ----------------------------------------------------------------------
+# 12_eco.tcl: hold fixes at FF on the routed top
+# ----------------------------------------------------------------------
+
+set build build/irf_top
+set views build/irf_slice/views
+set reports $build/reports
+file mkdir $reports
+set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
+
+# Delay cell and the least setup slack at SS that an end must keep
+set hold_cell      HB1xp67_ASAP7_75t_R
+set setup_reserve  60.0
+set before_spef    $build/12_eco_before.spef
+set before_report  $reports/12_eco_before.rpt
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+
+# both corners as in 8_cts and 11_finish
+proc load_corners {} {
+  global corner_libs views dont_use_cells rc_script build
+  set fast_libs [lmap lib $corner_libs {string map {_SS_ _FF_} $lib}]
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
+  read_liberty $views/irf_slice_SS.lib
+  read_liberty $views/irf_slice_FF.lib
+  set_dont_use $dont_use_cells
+  define_scene SS -liberty [concat $corner_libs $views/irf_slice_SS.lib]
+  define_scene FF -liberty [concat $fast_libs $views/irf_slice_FF.lib]
+  source $rc_script
+  set ::clock_tree_built 1
+  read_sdc $build/1_synth.sdc
+}
+
+proc worst_slack {kind scene args} {
+  set path [lindex [find_timing_paths {*}$args -path_delay $kind -scenes $scene -sort_by_slack] 0]
+  if {$path eq ""} {
+    return NaN
+  }
+  get_property $path slack
+}
+
+proc four_slacks {} {
+  set row {}
+  foreach scene {SS FF} {
+    lappend row [worst_slack max $scene] [worst_slack min $scene]
+  }
+  return $row
+}
+
+# ----------------------------------------------------------------------
+# Timing before the ECO
+# ----------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so
+# the routed database is timed in a session of its own, which leaves its
+# parasitics and worst slacks for this one.
+if {[info exists env(ECO_BEFORE)]} {
+  read_db $build/11_finish.odb
+  source flow/common/platform.tcl
+  load_corners
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  write_spef $before_spef
+  set out [open $before_report w]
+  puts $out "slacks [four_slacks]"
+  puts $out "tns [total_negative_slack -max]"
+  close $out
+  exit
+}
+
+set env(ECO_BEFORE) 1
+exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
+unset env(ECO_BEFORE)
+set before [exec cat $before_report]
+if {![regexp -line {^slacks (.*)$} $before -> slacks_before] || [llength $slacks_before] != 4} {
+  utl::error FLW 1201 "no timing of the routed top in $before_report"
+}
+
+read_db $build/11_finish.odb
+source flow/common/platform.tcl
+load_corners
+read_spef $before_spef
+file delete $before_spef
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.0
+
+# ----------------------------------------------------------------------
+# Failing hold ends at FF
+# ----------------------------------------------------------------------
+
+# Only register data inputs (D, or SI of a scan link) whose paths have
+# room at SS take a delay cell.
+set ends {}
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[dict exists $ends $name]} {
+    continue
+  }
+  set hold  [get_property $path slack]
+  set setup [worst_slack max SS -to $pin]
+  if {[get_property $pin lib_pin_name] ni {D SI} || ![string is double -strict $setup]} {
+    utl::error FLW 1202 "hold end $name is no register data input with timed setup"
+  }
+  if {$setup < $setup_reserve} {
+    utl::error FLW 1203 "hold end $name has [format %.1f $setup] ps of setup at SS, under\
+      $setup_reserve ps"
+  }
+  dict set ends $name [list $pin $hold $setup]
+  utl::info FLW 1206 "hold end $name: [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS"
+}
+if {![dict size $ends]} {
+  utl::warn FLW 1204 "no hold misses at FF"
+}
+
+# ----------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------
+
+# Decap and filler make way; they come back once the new cells are legal.
+remove_fillers
+global_route -start_incremental
+
+set added {}
+set touched {}
+dict for {name info} $ends {
+  set buffer [insert_buffer -load_pins [lindex $info 0] -buffer_cell $hold_cell \
+                -buffer_name eco_hold -net_name eco_hold]
+  lappend added $buffer
+  lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+}
+
+# Only the new cells move.
+set new_names [lmap inst $added {$inst getName}]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_names} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unusual order: decap carries M1 shapes, so the rows are filled again
+# before the route, as in 10_droute.
+set fill_cells {}
+foreach vt $vt_flavors {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------
+
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+proc route_violations {report} {
+  llength [regexp -all -inline -line {^violation type} [exec cat $report]]
+}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/12_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+set faults 0
+check_placement -verbose
+
+# rows full, as 11_finish checks
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set covered 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set covered [expr {$covered + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+if {abs($covered - $row_area) > 0.01} {
+  puts "CHECK fill: instances cover [format %.2f $covered] of [format %.2f $row_area] um2 of rows"
+  incr faults
+}
+
+set wiring [check_wiring]
+if {$wiring} {
+  puts "CHECK wiring: $wiring faults"
+  incr faults
+}
+
+detailed_route -check_only -output_drc $reports/12_eco_check_drc.rpt
+set violations [route_violations $reports/12_eco_check_drc.rpt]
+if {$violations} {
+  puts "CHECK route: $violations violations in $reports/12_eco_check_drc.rpt"
+  incr faults
+}
+
+# Extraction drops the router's patches, so the database is written first.
+write_db  $build/12_eco.odb
+write_def $build/12_eco.def
+
+# ----------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set slacks_after [four_slacks]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/12_eco_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/12_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_limits.rpt
+
+set timing [open $reports/12_eco_timing.rpt w]
+puts $timing [format "%-24s %9s %9s %9s %9s" "all paths" "setup SS" "hold SS" "setup FF" "hold FF"]
+puts $timing [format "%-24s %9.1f %9.1f %9.1f %9.1f" "before, 11_finish" {*}$slacks_before]
+puts $timing [format "%-24s %9.1f %9.1f %9.1f %9.1f" "after, 12_eco" {*}$slacks_after]
+puts $timing [format "%-24s %9.1f" "total negative slack" [total_negative_slack -max]]
+puts $timing ""
+puts $timing [format "%-44s %9s %9s %9s %9s" "hold end, $hold_cell" "hold FF" "" "setup SS" ""]
+puts $timing [format "%-44s %9s %9s %9s %9s" "" before after before after]
+dict for {name info} $ends {
+  lassign $info pin hold setup
+  puts $timing [format "%-44s %9.1f %9.1f %9.1f %9.1f" $name $hold \
+    [worst_slack min FF -to $pin] $setup [worst_slack max SS -to $pin]]
+}
+puts $timing ""
+puts $timing [format "%-24s %9d" "delay cells added" [llength $added]]
+puts $timing [format "%-24s %9d" "nets rerouted" [llength $touched]]
+puts $timing [format "%-24s %9d" "router violations" $violations]
+close $timing
+puts [exec cat $reports/12_eco_timing.rpt]
+
+lassign $slacks_after setup_ss hold_ss setup_ff hold_ff
+foreach {label value} [list "setup at SS" $setup_ss "hold at FF" $hold_ff] {
+  if {![string is double -strict $value] || $value eq "NaN" || $value < 0} {
+    puts "CHECK timing: $label [format %s $value] ps"
+    incr faults
+  }
+}
+
+if {$faults} {
+  utl::error FLW 1205 "$faults faults in the checks of the top's ECO"
+}
+
+# ----------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------
+
+file copy -force $build/12_eco.odb $build/final.odb
+file copy -force $build/12_eco.def $build/final.def
+set physical {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|DECAP|FILLER)} $master]} {
+    dict set physical $master 1
+  }
+}
+write_verilog -remove_cells [dict keys $physical] $build/final.v
+write_spef $build/final.spef
