@@ -8,8 +8,12 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 
-# Delay cell and the least setup slack at SS that an end must keep
+# Delay cells, the hold margin at FF and the least setup slack at SS that
+# an end must keep. The margin covers the few ps by which sign-off's and
+# the flat timing's extraction and port reference differ from the flow's.
 set hold_cell      HB1xp67_ASAP7_75t_R
+set hold_cell_miss HB2xp67_ASAP7_75t_R
+set hold_margin    8.0
 set setup_reserve  60.0
 set before_spef    $build/12_eco_before.spef
 set before_report  $reports/12_eco_before.rpt
@@ -97,7 +101,7 @@ set_global_routing_layer_adjustment M2-M7 0.0
 # Only register data inputs (D, or SI of a scan link) whose paths have
 # room at SS take a delay cell.
 set ends {}
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin \
                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
@@ -107,7 +111,10 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
   set hold  [get_property $path slack]
   set setup [worst_slack max SS -to $pin]
   if {[get_property $pin lib_pin_name] ni {D SI} || ![string is double -strict $setup]} {
-    utl::error FLW 1202 "hold end $name is no register data input with timed setup"
+    if {$hold < 0} {
+      utl::error FLW 1202 "hold end $name is no register data input with timed setup"
+    }
+    continue
   }
   if {$setup < $setup_reserve} {
     utl::error FLW 1203 "hold end $name has [format %.1f $setup] ps of setup at SS, under\
@@ -117,7 +124,7 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
   utl::info FLW 1206 "hold end $name: [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS"
 }
 if {![dict size $ends]} {
-  utl::warn FLW 1204 "no hold misses at FF"
+  utl::warn FLW 1204 "no hold end under the margin at FF"
 }
 
 # ----------------------------------------------------------------------
@@ -131,7 +138,8 @@ global_route -start_incremental
 set added {}
 set touched {}
 dict for {name info} $ends {
-  set buffer [insert_buffer -load_pins [lindex $info 0] -buffer_cell $hold_cell \
+  set cell [expr {[lindex $info 1] < 0 ? $hold_cell_miss : $hold_cell}]
+  set buffer [insert_buffer -load_pins [lindex $info 0] -buffer_cell $cell \
                 -buffer_name eco_hold -net_name eco_hold]
   lappend added $buffer
   lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]

@@ -114,7 +114,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_slices]
+# The buffer and its net take different names, since a netlist reader
+# refuses a cell named like a wire.
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_slices_buffer]
 set branch_net [odb::dbNet_create $block scan_en_slices]
 [$branch findITerm A] connect $enable_root
 [$branch findITerm Y] connect $branch_net
