@@ -180,3 +180,32 @@ in the flat design, the slices' included, where sign-off picks it among
 the top's own registers. The port budgets therefore count from a
 register a few ps away from the one that sign-off uses. Both SPEF files
 are written without coupling capacitance, and the TT corner is not timed.
+
+5 Results after the route closure and the hold ECO
+==================================================
+
+The top was placed again with the strip over the monitor channel held to
+a lower density, routed with no violation, and mended for hold at FF by
+the ECO stage with an 8 ps margin. The flat run on that final database
+(commit 402be9b) misses hold at FF, as listed below in ps.
+
+======  ======  =======  =========  =====  ========
+mode    corner  setup    setup TNS  hold   hold TNS
+======  ======  =======  =========  =====  ========
+func    SS      +116.0   0          +10.9  0
+func    FF      +345.9   0          -4.5   -14.5
+shift   SS      +7244.4  0          +10.9  0
+shift   FF      +7605.6  0          -4.5   -14.5
+======  ======  =======  =========  =====  ========
+
+The ten ends that miss are top registers: scan links into
+``u_bypass_ctrl`` (``launch_mask[6]`` of ``g_write[10]`` by 4.5 ps,
+``rd_addr[85]`` by 2.6 ps) and issue group inputs into ``u_issue``
+(``skid_src_valid``, ``src_valid``, ``dst_valid``, 0.1 to 1.7 ps). The
+top's own sign-off meets hold at FF on the same database. The flat run
+references the port delays to a mean arrival that includes the slices'
+registers, which reach the clock earlier, and extracts the top itself, so
+it reads a few ps less hold than sign-off. Every slice port register lies
+within the window: the farthest is 39.3 ps early at SS (``u_slice_0``)
+and 22.5 ps early at FF. The miss stands in the pending list, and the
+next ECO round takes a margin of 15 ps at FF.
