@@ -526,3 +526,12 @@ scan shift through every chain                         scan shift simulation
 no unknown control output after reset                  four-state simulation
 throughput at 48, 64 and 80 entries                    testbench
 =====================================================  =======================
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 9d33c95, with ``ENTRIES`` at 80 and 39 scan
+chains. From then on an RTL change needs a reason from a report, a review
+or a failing test. The slice outline frozen with it is a core of 43.09 x
+172.26 um (798 sites by 638 rows) in a die of 44.17 x 173.34 um, and the
+top's die is 418.01 x 207.63 um.
