@@ -14,3 +14,19 @@ irf_slice,setup_slack_ns,0.126011
 irf_slice,synth_cells,21246
 irf_slice,timed_endpoints,9120
 irf_slice,wire_length_um,294938
+irf_top,bench_groups_per_cycle,1
+irf_top,bench_workload_end_ns,1543.12
+irf_top,bench_workload_start_ns,43.125
+irf_top,cell_area_um2,4692.14
+irf_top,core_area_um2,86117.7
+irf_top,die_area_um2,86792.2
+irf_top,excepted_endpoints,212
+irf_top,exceptions,7
+irf_top,hold_slack_ns,0.003891
+irf_top,max_delays_ns,3.75
+irf_top,period_ns,1.25
+irf_top,power_mw,15.6517
+irf_top,setup_slack_ns,0.100644
+irf_top,synth_cells,21256
+irf_top,timed_endpoints,22926
+irf_top,wire_length_um,498082
