@@ -25,7 +25,7 @@ irf_top,exceptions,7
 irf_top,hold_slack_ns,0.003891
 irf_top,max_delays_ns,3.75
 irf_top,period_ns,1.25
-irf_top,power_mw,15.6517
+irf_top,power_mw,80.187
 irf_top,setup_slack_ns,0.100644
 irf_top,synth_cells,21256
 irf_top,timed_endpoints,22926

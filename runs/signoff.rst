@@ -64,55 +64,59 @@ size, and another draw of windows (``--seed 2``) passed too.
 
 The whole sign-off of ``irf_top`` (``signoff run signoff/irf_top.toml
 --record``) ran on the routed and mended top of commit 402be9b, with the
-slices by their routed views, in 35 minutes with eight cores. It gave
-SIGNOFF FAIL on one check. Its check lines are quoted below.
+slices by their routed views and the slice's whole run named for the
+``levels`` check (commit 56065a3), in 32 minutes with eight cores. It gave
+SIGNOFF PASS. Its check lines are quoted below.
 
 ::
 
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 32 s
-   PASS  size         2 of 2 items passed, 38 s
-   PASS  design       14 of 14 items passed, 40 s
-   PASS  structure    7 of 7 items passed, 43 s
-   PASS  equiv        6 of 6 items passed, 253 s
-   PASS  parasitics   3 of 3 items passed, 266 s
-   PASS  coverage     3 of 3 items passed, 267 s
-   PASS  electrical   13 of 13 items passed, 268 s
-   PASS  slack        39 of 39 items passed, 271 s
-   PASS  grid         7 of 7 items passed, 276 s
-   PASS  crossings    3 of 3 items passed, 277 s
-   PASS  corners      11 of 11 items passed, 277 s
-   PASS  macros       7 of 7 items passed, 417 s
-   PASS  rtl          7 of 7 items passed, 456 s
-   PASS  lvs          7 of 7 items passed, 514 s
-   PASS  bench        12 of 12 items passed, 538 s
-   PASS  routing      6 of 6 items passed, 620 s
-   PASS  gatesim      16 of 16 items passed, 694 s
-   PASS  power        4 of 4 items passed, 727 s
-   PASS  ir           2 of 2 items passed, 937 s
-   PASS  exceptions   3 of 3 items passed, 1132 s
-   PASS  clocks       16 of 16 items passed, 1132 s
-   PASS  constrained  19 of 19 items passed, 1133 s
-   PASS  sdc          21 of 21 items passed, 1136 s
-   PASS  mutants      2 of 2 items passed, 1714 s
-   PASS  drc          3 of 3 items passed, 1856 s
-   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 126 s
+   PASS  crossings    3 of 3 items passed, 146 s
+   PASS  grid         7 of 7 items passed, 192 s
+   PASS  coverage     3 of 3 items passed, 229 s
+   PASS  parasitics   3 of 3 items passed, 233 s
+   PASS  electrical   13 of 13 items passed, 247 s
+   PASS  slack        39 of 39 items passed, 250 s
+   PASS  corners      11 of 11 items passed, 256 s
+   PASS  rtl          7 of 7 items passed, 371 s
+   PASS  bench        12 of 12 items passed, 378 s
+   PASS  macros       7 of 7 items passed, 381 s
+   PASS  lvs          7 of 7 items passed, 502 s
+   PASS  power        4 of 4 items passed, 571 s
+   PASS  routing      6 of 6 items passed, 591 s
+   PASS  gatesim      16 of 16 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 839 s
+   PASS  clocks       16 of 16 items passed, 1105 s
+   PASS  exceptions   3 of 3 items passed, 1105 s
+   PASS  constrained  19 of 19 items passed, 1105 s
+   PASS  sdc          21 of 21 items passed, 1110 s
+   PASS  mutants      2 of 2 items passed, 1659 s
+   PASS  drc          3 of 3 items passed, 1883 s
+   PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL irf_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS irf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``levels`` read ``build/signoff/irf_slice-drc-seed2/report.json``, a run of
-the deck alone on the slice, instead of the slice's whole run. The macro
-entry now names the slice's report, and ``signoff run
-signoff/irf_top.toml --only levels`` then passes. A whole run of the top
-with that configuration had not ended when this record was written.
+The power of the top includes each slice at its own run's power, 80.2 mW
+in all, and the worst static drop is 0.36% against the top's share of
+1.4%. Setup is met with 100.6 ps at SS and hold with 3.9 ps at FF.
+
+The whole run before it, on the same layout, passed 28 checks and failed
+``levels``, which had read ``build/signoff/irf_slice-drc-seed2/report.json``,
+a run of the deck alone on the slice, instead of the slice's whole run.
+The macro entry now names the slice's report.
 
 An earlier run of the timing, layout, decks and logic groups on the first
 mended top could not read its netlist, because the slices' scan enable
 buffer had the name of its net, and it missed hold at FF by 3.4 ps on
 scan links from ``scan_in``. The buffer was renamed and the ECO was given
-a margin of 8 ps at FF before this run.
+a margin of 8 ps at FF before these runs.
