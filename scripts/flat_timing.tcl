@@ -93,7 +93,7 @@ if {$session eq "prepare"} {
 
 if {$session eq "driver"} {
   file mkdir $out_dir
-  foreach name [glob -nocomplain $out_dir/*.result $out_dir/*.rpt $out_dir/irf_top.origin] {
+  foreach name [glob -nocomplain $out_dir/*.result $out_dir/*.rpt $out_dir/*.ends $out_dir/irf_top.origin] {
     file delete $name
   }
 
@@ -563,6 +563,26 @@ report_checks -path_delay max -sort_by_slack -group_path_count 3 -endpoint_path_
   -digits 1 >> $out_dir/${mode}_$corner.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 3 -endpoint_path_count 1 \
   -digits 1 >> $out_dir/${mode}_$corner.rpt
+
+# ---------------------------------------------------------------------
+# Hold ends of the top's registers
+# ---------------------------------------------------------------------
+
+# The ECO of the top repairs what this analysis sees as well as its own,
+# so each session can list the top's register ends under a hold limit.
+set ends_limit [setting FLAT_HOLD_LIMIT none]
+if {$ends_limit ne "none"} {
+  set ends [open $out_dir/${mode}_$corner.ends w]
+  foreach path [find_timing_paths -path_delay min -slack_max $ends_limit -group_path_count 100000 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {![in_slice $name]} {
+      puts $ends [format "%s %.3f" $name [get_property $path slack]]
+    }
+  }
+  close $ends
+}
 
 # ---------------------------------------------------------------------
 # Result for the driver

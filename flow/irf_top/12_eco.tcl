@@ -9,11 +9,14 @@ file mkdir $reports
 set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 
 # Delay cells, the hold margin at FF and the least setup slack at SS that
-# an end must keep. The margin covers the few ps by which sign-off's and
-# the flat timing's extraction and port reference differ from the flow's.
+# an end must keep. Each end is judged by the lower of two slacks, the
+# top's own with the slice views and the flat one with the slice netlists,
+# since the two take their port reference from different registers. The
+# margin covers the flow's extraction, which read up to 7.2 ps more hold
+# than sign-off's on the top's ends under 30 ps.
 set hold_cell      HB1xp67_ASAP7_75t_R
 set hold_cell_miss HB2xp67_ASAP7_75t_R
-set hold_margin    8.0
+set hold_margin    7.5
 set setup_reserve  60.0
 set before_spef    $build/12_eco_before.spef
 set before_report  $reports/12_eco_before.rpt
@@ -78,6 +81,44 @@ if {[info exists env(ECO_BEFORE)]} {
 set env(ECO_BEFORE) 1
 exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
 unset env(ECO_BEFORE)
+
+# Flat hold ends of the top's registers at FF, both modes, with the top
+# extracted from a database and the slices from their routed views
+proc flat_hold_ends {database folder limit} {
+  global env build
+  set env(FLAT_TOP_DB)     $database
+  set env(FLAT_DIR)        $build/$folder
+  set env(FLAT_CORNERS)    FF
+  set env(FLAT_MODES)      {func shift}
+  set env(FLAT_HOLD_LIMIT) $limit
+  set log $build/logs/12_eco_$folder.log
+  set passed [expr {![catch {exec [info nameofexecutable] -no_init -no_splash -exit scripts/flat_timing.tcl \
+                               > $log 2>@1}]}]
+  foreach name {FLAT_TOP_DB FLAT_DIR FLAT_CORNERS FLAT_MODES FLAT_HOLD_LIMIT} {
+    unset env($name)
+  }
+  set ends {}
+  foreach mode {func shift} {
+    set file $build/$folder/${mode}_FF.ends
+    if {![file readable $file]} {
+      utl::error FLW 1207 "flat timing of $database wrote no hold ends for $mode at FF, see $log"
+    }
+    foreach line [split [string trim [exec cat $file]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[scan $line "%s %f" name slack] != 2} {
+        utl::error FLW 1208 "unparsed line in $file: $line"
+      }
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+  }
+  list $passed $ends
+}
+
+lassign [flat_hold_ends $build/11_finish.odb eco_flat_before $hold_margin] flat_passed_before flat_before
 set before [exec cat $before_report]
 if {![regexp -line {^slacks (.*)$} $before -> slacks_before] || [llength $slacks_before] != 4} {
   utl::error FLW 1201 "no timing of the routed top in $before_report"
@@ -100,17 +141,37 @@ set_global_routing_layer_adjustment M2-M7 0.0
 
 # Only register data inputs (D, or SI of a scan link) whose paths have
 # room at SS take a delay cell.
-set ends {}
+set candidates {}
 foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin \
                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  if {[dict exists $ends $name]} {
+  dict set candidates [get_full_name [get_property $path endpoint]] 1
+}
+dict for {name slack} $flat_before {
+  dict set candidates $name 1
+}
+
+set ends {}
+foreach name [lsort -dictionary [dict keys $candidates]] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    utl::error FLW 1209 "flat hold end $name is not in the top's database"
+  }
+  set own   [worst_slack min FF -to $pin]
+  set flat  [expr {[dict exists $flat_before $name] ? [dict get $flat_before $name] : "NaN"}]
+  set known [lmap value [list $own $flat] {expr {$value eq "NaN" ? [continue] : $value}}]
+  if {![llength $known]} {
+    utl::error FLW 1210 "hold end $name has no hold slack at FF"
+  }
+  set hold [tcl::mathfunc::min {*}$known]
+  if {$hold >= $hold_margin} {
     continue
   }
-  set hold  [get_property $path slack]
   set setup [worst_slack max SS -to $pin]
-  if {[get_property $pin lib_pin_name] ni {D SI} || ![string is double -strict $setup]} {
+  set is_data [expr {[llength [get_pins -quiet $name]] && [get_property $pin lib_pin_name] in {D SI}}]
+  if {!$is_data || ![string is double -strict $setup] || $setup eq "NaN"} {
     if {$hold < 0} {
       utl::error FLW 1202 "hold end $name is no register data input with timed setup"
     }
@@ -120,8 +181,9 @@ foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_marg
     utl::error FLW 1203 "hold end $name has [format %.1f $setup] ps of setup at SS, under\
       $setup_reserve ps"
   }
-  dict set ends $name [list $pin $hold $setup]
-  utl::info FLW 1206 "hold end $name: [format %.1f $hold] ps at FF, setup [format %.1f $setup] ps at SS"
+  dict set ends $name [list $pin $hold $setup $own $flat]
+  utl::info FLW 1206 "hold end $name: [format %.1f $own] ps at FF, [format %s $flat] ps flat,\
+    setup [format %.1f $setup] ps at SS"
 }
 if {![dict size $ends]} {
   utl::warn FLW 1204 "no hold end under the margin at FF"
@@ -249,19 +311,48 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew capa
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $reports/12_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_eco_limits.rpt
 
+# The flat analysis of the mended top must pass at FF. It lists ends up to
+# 50 ps, so that each repaired end shows its flat slack after the ECO.
+set flat_limit 50.0
+lassign [flat_hold_ends $build/12_eco.odb eco_flat_after $flat_limit] flat_passed_after flat_after
+if {!$flat_passed_after} {
+  puts "CHECK flat timing: the flat analysis at FF of 12_eco.odb fails, see $build/eco_flat_after/summary.rpt"
+  incr faults
+}
+
+proc flat_figure {ends name limit} {
+  if {[dict exists $ends $name]} {
+    return [format %.1f [dict get $ends $name]]
+  }
+  return ">$limit"
+}
+
 set timing [open $reports/12_eco_timing.rpt w]
 puts $timing [format "%-24s %9s %9s %9s %9s" "all paths" "setup SS" "hold SS" "setup FF" "hold FF"]
 puts $timing [format "%-24s %9.1f %9.1f %9.1f %9.1f" "before, 11_finish" {*}$slacks_before]
 puts $timing [format "%-24s %9.1f %9.1f %9.1f %9.1f" "after, 12_eco" {*}$slacks_after]
 puts $timing [format "%-24s %9.1f" "total negative slack" [total_negative_slack -max]]
 puts $timing ""
-puts $timing [format "%-44s %9s %9s %9s %9s" "hold end, $hold_cell" "hold FF" "" "setup SS" ""]
-puts $timing [format "%-44s %9s %9s %9s %9s" "" before after before after]
-dict for {name info} $ends {
-  lassign $info pin hold setup
-  puts $timing [format "%-44s %9.1f %9.1f %9.1f %9.1f" $name $hold \
-    [worst_slack min FF -to $pin] $setup [worst_slack max SS -to $pin]]
+puts $timing [format "%-52s %-14s %17s %17s %17s" "" "" "own hold FF" "flat hold FF" "setup SS"]
+puts $timing [format "%-52s %-14s %8s %8s %8s %8s %8s %8s" "hold end" "delay cell" before after before after \
+  before after]
+foreach name [dict keys $ends] cell $added {
+  lassign [dict get $ends $name] pin hold setup own flat
+  puts $timing [format "%-52s %-14s %8.1f %8.1f %8s %8s %8.1f %8.1f" $name \
+    [regsub {_ASAP7_75t_.*$} [[$cell getMaster] getName] ""] $own [worst_slack min FF -to $pin] \
+    [expr {$flat eq "NaN" ? ">[format %.1f $hold_margin]" : [format %.1f $flat]}] \
+    [flat_figure $flat_after $name $flat_limit] $setup [worst_slack max SS -to $pin]]
 }
+set flat_worst {}
+foreach ends [list $flat_before $flat_after] {
+  set values [dict values $ends]
+  lappend flat_worst [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "none"}]
+}
+puts $timing ""
+puts $timing [format "%-24s %9s %9s" "flat hold FF, top ends" before after]
+puts $timing [format "%-24s %9s %9s" "worst slack" {*}$flat_worst]
+puts $timing [format "%-24s %9s %9s" "flat analysis" \
+  [expr {$flat_passed_before ? "pass" : "FAIL"}] [expr {$flat_passed_after ? "pass" : "FAIL"}]]
 puts $timing ""
 puts $timing [format "%-24s %9d" "delay cells added" [llength $added]]
 puts $timing [format "%-24s %9d" "nets rerouted" [llength $touched]]
