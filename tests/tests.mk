@@ -21,7 +21,8 @@ TEST_STEPS = signoff-lock signoff-slice signoff-top test-entries ci-flow lec-sli
 signoff_partial = $(SIGNOFF) run $(1) 2>&1 | tee $(2) && \
   { tail -1 $(2) | grep -q '^SIGNOFF PARTIAL' || { echo "no SIGNOFF PARTIAL verdict in $(2)"; exit 1; }; }
 
-SIGNOFF_GROUPS = lock,design,bench,mutants
+# Coverage is judged in CI from the RTL freeze on.
+SIGNOFF_GROUPS = lock,design,bench,coverage,mutants
 
 signoff-lock:
 	$(SIGNOFF) lock
