@@ -54,8 +54,10 @@ flat-timing-selftest: | kit
 
 # Maps are drawn from each level's sign-off results. A missing or
 # unparsed file fails its level, and the other level is drawn all the same.
-SIGNOFF_SLICE_OUT = build/signoff/irf_slice-backend
-SIGNOFF_TOP_OUT   = build/signoff/irf_top-backend
+# The slice's whole run goes to the default folder, which the top's
+# configuration names for its levels check.
+SIGNOFF_SLICE_OUT = build/signoff/irf_slice
+SIGNOFF_TOP_OUT   = build/signoff/irf_top
 IR_MAPS           = build/ir_maps
 
 .PHONY: ir-maps ir-maps-selftest
@@ -154,7 +156,8 @@ signoff-build-slice: views-slice gds-slice
 signoff-build-top: gds-top
 
 # A full run ends in SIGNOFF PASS, and any other verdict fails.
-signoff_full = $(SIGNOFF) run $(1) --out $(2) 2>&1 | tee $(2).log && \
+SIGNOFF_JOBS = 8
+signoff_full = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --record --out $(2) 2>&1 | tee $(2).log && \
   { tail -1 $(2).log | grep -q '^SIGNOFF PASS' || { echo "no SIGNOFF PASS verdict in $(2).log"; exit 1; }; }
 
 signoff-run-slice:
@@ -198,3 +201,14 @@ signoff:
 	printf '%-24s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Second draw of the DRC windows
+# ----------------------------------------------------------------------
+
+# The deck runs on a sample of windows on a die this size. Another draw
+# of windows, on the routed layouts of both levels, must pass as well.
+drc-seed-%:
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/$*.toml --only drc --seed 2 -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$*-drc-seed2,build/signoff/$*-drc-seed2.log)
