@@ -145,7 +145,7 @@ handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(
 # does not hide another, and the target fails if any of them fails.
 SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
 SIGNOFF_CHECKS = signoff-run-slice signoff-run-top floorplan-slice-final floorplan-top-final \
-                 cell-count flat-timing scan-sim reset-xcheck ir-maps
+                 cell-count flat-timing hold-gap-top scan-sim reset-xcheck ir-maps
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -212,3 +212,39 @@ drc-seed-%:
 	@mkdir -p build/signoff
 	$(call signoff_partial,signoff/$*.toml --only drc --seed 2 -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/$*-drc-seed2,build/signoff/$*-drc-seed2.log)
+
+# ----------------------------------------------------------------------
+# Hold of the flow against sign-off
+# ----------------------------------------------------------------------
+
+# The ECO's hold margin covers the gap between the flow's extraction and
+# sign-off's. This measures it on the routed top, end by end at FF, from
+# the top's whole sign-off run.
+HOLD_GAP = build/hold_gap
+HOLD_GAP_TSV = $(foreach mode,func shift,$(SIGNOFF_TOP_OUT)/timing/$(mode)/FF/sta.tsv)
+
+.PHONY: hold-gap-top hold-gap-selftest
+hold-gap-top: export VT_FLAVORS = R L SL
+hold-gap-top: | kit
+	@mkdir -p $(HOLD_GAP)
+	HOLD_GAP_DIR=$(HOLD_GAP) $(PNR) scripts/hold_ends.tcl > $(HOLD_GAP)/hold_ends.log 2>&1 || \
+	  { tail -20 $(HOLD_GAP)/hold_ends.log; exit 1; }
+	$(PYTHON) scripts/hold_gap.py $(HOLD_GAP)/irf_top_FF.txt 30 $(HOLD_GAP_TSV) | tee $(HOLD_GAP)/summary.rpt; \
+	  exit $${PIPESTATUS[0]}
+
+# A flow list with an unparsed line, and a missing sign-off table, must fail.
+hold-gap-selftest:
+	@test -s $(HOLD_GAP)/irf_top_FF.txt || { echo "SELFTEST FAIL: run make hold-gap-top first"; exit 1; }
+	@mkdir -p $(HOLD_GAP)/selftest
+	@{ head -3 $(HOLD_GAP)/irf_top_FF.txt; echo "u_issue.dst[0]/D not-a-number"; } > $(HOLD_GAP)/selftest/bad.txt
+	@if $(PYTHON) scripts/hold_gap.py $(HOLD_GAP)/selftest/bad.txt 30 $(HOLD_GAP_TSV) > $(HOLD_GAP)/selftest/bad.log; then \
+	  echo "SELFTEST FAIL: an unparsed slack passed"; exit 1; fi
+	@grep -q 'HOLD GAP FAIL: .* line 4: unparsed' $(HOLD_GAP)/selftest/bad.log || \
+	  { echo "SELFTEST FAIL: the bad list failed, but not on its line 4"; cat $(HOLD_GAP)/selftest/bad.log; exit 1; }
+	@if $(PYTHON) scripts/hold_gap.py $(HOLD_GAP)/irf_top_FF.txt 30 $(HOLD_GAP)/selftest/none.tsv \
+	    > $(HOLD_GAP)/selftest/missing.log; then \
+	  echo "SELFTEST FAIL: a missing sign-off table passed"; exit 1; fi
+	@grep -q 'HOLD GAP FAIL: cannot read' $(HOLD_GAP)/selftest/missing.log || \
+	  { echo "SELFTEST FAIL: the missing table failed, but not on reading it"; exit 1; }
+	@cat $(HOLD_GAP)/selftest/bad.log $(HOLD_GAP)/selftest/missing.log
+	@echo "selftest: the unparsed slack and the missing table fail as they must"
