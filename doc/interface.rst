@@ -17,7 +17,7 @@ result still in flight. This document gives what is seen at the ports and
 the AXI4-Lite registers. Every number that verification needs is given here
 once.
 
-``ENTRIES`` is a package parameter of ``irf_pkg`` (48 to 80, set to 64).
+``ENTRIES`` is a package parameter of ``irf_pkg`` (48 to 80, set to 80).
 Register numbers are ``W = $clog2(ENTRIES)`` bits wide. Cycle ``n`` ends at
 rising ``clk`` edge ``n``.
 

@@ -98,9 +98,11 @@ that the select trunk shares.
 
 The bumps stand on a 25 um lattice centred on the die, VDD and VSS
 alternating, so that each rail's bumps are 50 um apart and staggered. The
-die holds 16 x 8 sites (64 of each rail). Each 16 um pad feeds every M9
-strap of its net that it covers at three points, 468 points for VDD and
-492 for VSS. 4_pdn writes them as ``power.sources`` and stops when they
+die of 393.6 x 195.5 um held 16 x 8 sites (64 of each rail), and each
+16 um pad fed every M9 strap of its net that it covers at three points,
+468 points for VDD and 492 for VSS. The frozen die of 418.01 x 207.63 um
+holds 17 x 8 sites, with 492 points for VDD and 528 for VSS in the
+committed copy. 4_pdn writes them as ``power.sources`` and stops when they
 differ from the committed copy ``flow/irf_top/bumps.toml``, which the
 sign-off configuration takes by adding it to its ``include`` list
 (``signoff validate`` accepts this). The copy is committed, not taken from
