@@ -115,26 +115,142 @@ views-top: $(TOP_SLOW_VIEW)
 # Hand-off
 # ----------------------------------------------------------------------
 
-# GDS, abstract, Liberty of three corners, netlist, SPEF and the SDC of
-# both modes, for each level. ASAP7 has one set of extraction rules, so
-# one SPEF serves every corner.
-HANDOFF = build/handoff
+# Each level's set holds its GDS, abstract, Liberty of three corners,
+# netlist, SPEF, routed database and a plain SDC of each mode and corner,
+# with sign-off's timing reports and IR maps, and the top's set holds the
+# flat timing reports too. ASAP7 has one set of extraction rules, so one
+# SPEF serves every corner. Sign-off, flat timing and the IR maps are not
+# run from here. make signoff leaves them, and the set fails without them.
+HANDOFF         = build/handoff
+HANDOFF_WORK    = build/handoff_sdc
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_NAMES   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LEVELS  = irf_slice irf_top
 
-handoff_files = build/$(1)/final.gds build/$(1)/views/$(1).lef \
-  $(foreach corner,SS TT FF,build/$(1)/views/$(1)_$(corner).lib) \
-  build/$(1)/views/$(1).v build/$(1)/views/$(1).spef \
-  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+# what the SDC step of each level reads
+handoff_db_irf_slice = build/irf_slice/11_finish.odb
+handoff_db_irf_top   = build/irf_top/12_eco.odb $(SLICE_SLOW_VIEW)
 
-.PHONY: handoff
-handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(TOP_SLOW_VIEW)
-	@rm -rf $(HANDOFF)
-	@for level in irf_slice irf_top; do mkdir -p $(HANDOFF)/$$level; done
-	cp build/irf_slice/final.gds $(HANDOFF)/irf_slice/irf_slice.gds
-	cp $(filter-out %.gds,$(call handoff_files,irf_slice)) $(HANDOFF)/irf_slice/
-	cp build/irf_top/final.gds $(HANDOFF)/irf_top/irf_top.gds
-	cp $(filter-out %.gds,$(call handoff_files,irf_top)) $(HANDOFF)/irf_top/
-	cd $(HANDOFF) && sha256sum irf_slice/* irf_top/* > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+handoff_signoff_irf_slice = $(SIGNOFF_SLICE_OUT)
+handoff_signoff_irf_top   = $(SIGNOFF_TOP_OUT)
+
+# ----------------------------------------------------------------------
+# Plain SDC and its check
+# ----------------------------------------------------------------------
+
+# The SDC of LEVEL_MODE_CORNER is written from the routed database with
+# the port budgets made plain numbers, and the check times it once more
+# against the port slacks of the project SDC. Either failing fails the set.
+handoff_step = HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(word 1,$(subst _, ,$(3))) \
+  HANDOFF_CORNER=$(word 2,$(subst _, ,$(3))) HANDOFF_DIR=$(HANDOFF_WORK) \
+  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
+  { grep 'HANDOFF FAIL' $(HANDOFF_WORK)/$(2)_$(3).$(1).log || tail -20 $(HANDOFF_WORK)/$(2)_$(3).$(1).log; exit 1; }
+
+# $(1) level
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_%.sdc: $$(handoff_db_$(1)) scripts/handoff_sdc.tcl flow/common/platform.tcl \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc | kit
+	@mkdir -p $$(@D)
+	@$$(call handoff_step,write,$(1),$$*)
+	@grep -h '^$(1)_$$*:' $(HANDOFF_WORK)/$(1)_$$*.write.log
+
+$(HANDOFF_WORK)/$(1)_%.check: $(HANDOFF_WORK)/$(1)_%.sdc
+	@$$(call handoff_step,check,$(1),$$*)
+	@grep -h '^$(1)_$$*:' $(HANDOFF_WORK)/$(1)_$$*.check.log
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc,$(level))))
+$(HANDOFF_WORK)/irf_top_%: VT_FLAVORS = R L SL
+
+HANDOFF_CHECKS = $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_NAMES),$(HANDOFF_WORK)/$(level)_$(name).check))
+.SECONDARY: $(HANDOFF_CHECKS:.check=.sdc)
+
+.PHONY: handoff-sdc handoff handoff-selftest
+handoff-sdc: $(HANDOFF_CHECKS)
+
+# ----------------------------------------------------------------------
+# The set
+# ----------------------------------------------------------------------
+
+# source:name pairs of a level's set, first those that the layout and the
+# SDC step make, then those of sign-off, flat timing and the IR maps
+handoff_built = build/$(1)/final.gds:$(1).gds build/$(1)/final.odb:$(1).odb \
+  $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).spef,build/$(1)/views/$(view):$(view)) \
+  $(foreach name,$(HANDOFF_NAMES),$(HANDOFF_WORK)/$(1)_$(name).sdc:sdc/$(1)_$(name).sdc \
+    $(HANDOFF_WORK)/$(1)_$(name).check:sdc/$(1)_$(name).check)
+
+handoff_reports = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach check,setup hold, \
+    $(handoff_signoff_$(1))/timing/$(mode)/$(corner)/$(check).rpt:timing/$(mode)_$(corner)_$(check).rpt))) \
+  $(foreach rail,VDD VSS,$(IR_MAPS)/$(1)_$(rail).png:ir/$(1)_$(rail).png) \
+  $(if $(filter irf_top,$(1)),$(FLAT_DIR)/summary.rpt:timing/flat_summary.rpt \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).rpt:timing/flat_$(mode)_$(corner).rpt)))
+
+# Every input must be there, and a report written before the level's
+# database belongs to another layout.
+define handoff_inputs
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS), \
+	for pair in $(call handoff_built,$(level)) $(call handoff_reports,$(level)); do \
+	  [ -s $${pair%%:*} ] || { echo "HANDOFF FAIL: $${pair%%:*} is missing"; status=1; }; \
+	done; \
+	for pair in $(call handoff_reports,$(level)); do \
+	  [ ! -e $${pair%%:*} ] || [ $${pair%%:*} -nt build/$(level)/final.odb ] || \
+	    { echo "HANDOFF FAIL: $${pair%%:*} is older than build/$(level)/final.odb"; status=1; }; \
+	done;) \
+	[ $$status -eq 0 ] || { echo "HANDOFF FAIL: make signoff leaves the reports and maps of the present layout"; exit 1; }
+endef
+
+define handoff_set
+	rm -rf $(HANDOFF)
+	@$(foreach level,$(HANDOFF_LEVELS), \
+	for pair in $(call handoff_built,$(level)) $(call handoff_reports,$(level)); do \
+	  install -D -m 644 $${pair%%:*} $(HANDOFF)/$(level)/$${pair#*:} || exit 1; \
+	done;)
+	cd $(HANDOFF) && find $(HANDOFF_LEVELS) -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off set: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in SHA256SUMS"
+endef
+
+handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(TOP_SLOW_VIEW) handoff-sdc
+	$(handoff_inputs)
+	$(handoff_set)
+
+# ----------------------------------------------------------------------
+# Self-test of the SDC check
+# ----------------------------------------------------------------------
+
+# Three copies of the slice's func SS SDC, each of which must fail the
+# check: res_data 1 ps later, par_err without output delays, and a delay
+# on a port that does not exist.
+HANDOFF_SELFTEST = build/handoff_selftest
+HANDOFF_CASE     = $(HANDOFF_WORK)/irf_slice_func_SS
+
+handoff_case = HANDOFF_STEP=check HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS \
+  HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SELFTEST)/$(1).sdc HANDOFF_REPORT=$(HANDOFF_SELFTEST)/$(1).check \
+  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST)/$(1).log 2>&1
+
+handoff-selftest: | kit
+	@test -s $(HANDOFF_CASE).sdc -a -s $(HANDOFF_CASE).slack || \
+	 { echo "SELFTEST FAIL: no $(HANDOFF_CASE).sdc, run make handoff-sdc first"; exit 1; }
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	awk -f tests/cases/handoff_late_res_data.awk $(HANDOFF_CASE).sdc > $(HANDOFF_SELFTEST)/budget.sdc
+	awk -f tests/cases/handoff_no_par_err.awk $(HANDOFF_CASE).sdc > $(HANDOFF_SELFTEST)/missing.sdc
+	cat $(HANDOFF_CASE).sdc tests/cases/handoff_unknown_port.sdc > $(HANDOFF_SELFTEST)/unknown.sdc
+	@! cmp -s $(HANDOFF_CASE).sdc $(HANDOFF_SELFTEST)/budget.sdc || { echo "SELFTEST FAIL: no budget was changed"; exit 1; }
+	@! cmp -s $(HANDOFF_CASE).sdc $(HANDOFF_SELFTEST)/missing.sdc || { echo "SELFTEST FAIL: no delay was removed"; exit 1; }
+	@status=0; \
+	for case in budget:'res_data\[[0-9]*\] setup slack' missing:'par_err\[[0-9]*\] has a setup slack with one SDC alone' \
+	            unknown:'warning: .*no_such_port'; do \
+	  name=$${case%%:*}; \
+	  if $(call handoff_case,$$name); then \
+	    echo "SELFTEST FAIL: the $$name case passed the check"; status=1; \
+	  elif grep -q "HANDOFF FAIL: irf_slice_func_SS: $${case#*:}" $(HANDOFF_SELFTEST)/$$name.log; then \
+	    grep -m 1 'HANDOFF FAIL' $(HANDOFF_SELFTEST)/$$name.log; \
+	  else \
+	    echo "SELFTEST FAIL: the $$name case failed, but not as it must"; tail -5 $(HANDOFF_SELFTEST)/$$name.log; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "selftest: the changed budget, the missing delays and the unknown port fail as they must"
 
 # ----------------------------------------------------------------------
 # Full sign-off

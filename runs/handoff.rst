@@ -1,0 +1,202 @@
+.. ---------------------------------------------------------------------
+.. handoff.rst: hand-off set of both levels and its plain SDC
+.. ---------------------------------------------------------------------
+
+=========================
+Hand-off runs
+=========================
+
+1 Design
+========
+
+``make handoff`` builds ``build/handoff/`` with a folder for each level
+and a ``SHA256SUMS`` over every file in them. The set is generated and is
+not committed. The files of a level and the step that makes each are
+listed below.
+
+======================================  ===================================================
+file in ``irf_slice/`` or ``irf_top/``  made by
+======================================  ===================================================
+``LEVEL.gds``                           the GDS merge with the kit cells (``gds-slice``,
+                                        ``gds-top``)
+``LEVEL.lef``, ``LEVEL.v``,             the view stages (``views-slice``, ``views-top``),
+``LEVEL.spef``                          one SPEF for every corner, since ASAP7 has one set
+                                        of extraction rules
+``LEVEL_SS.lib``, ``_TT``, ``_FF``      the view stages, one corner a session
+``LEVEL.odb``                           the routed database (``final.odb``)
+``sdc/LEVEL_MODE_CORNER.sdc``           ``make handoff-sdc``, for ``func`` and ``shift``
+                                        at SS, TT and FF
+``sdc/LEVEL_MODE_CORNER.check``         the check of that SDC, port by port
+``timing/MODE_CORNER_setup.rpt``,       the level's whole sign-off run (``make signoff``),
+``_hold.rpt``                           both modes at SS and FF
+``timing/flat_summary.rpt``,            ``make flat-timing``, the top's set alone
+``timing/flat_MODE_CORNER.rpt``
+``ir/LEVEL_VDD.png``, ``_VSS.png``      ``make ir-maps``, the power-virus IR drop of each
+                                        rail
+======================================  ===================================================
+
+The recipe writes and checks the twelve SDC files first, and a failure
+of either step fails the set. It then fails with one line for each
+missing input, and for each sign-off report, flat timing report or IR
+map that is older than the level's ``final.odb``. Sign-off, flat timing
+and the IR maps are not run from ``make handoff``, so it reuses what
+``make signoff`` leaves. Only then is ``build/handoff/`` emptied and
+filled.
+
+2 Plain SDC
+===========
+
+The project SDC gives each port budget against the clock arrival at a
+reference register, which sign-off's budget procedures pick after the
+clock tree. The hand-off SDC names no such procedure and no reference
+pin. ``scripts/handoff_sdc.tcl`` reads the routed database, the kit
+Liberty of one corner (and the slice view of that corner at the top),
+extracts with the kit's rules, sets ``clock_tree_built`` and
+``SIGNOFF_MODE`` as sign-off does, and reads the project SDC. The
+constraints that the timer then holds are written out again, with each
+port delay made a plain number against its clock's source edge, as
+listed below.
+
+============  ==================================================
+delay         plain number
+============  ==================================================
+input -max    budget + late clock arrival at the reference
+input -min    budget + early clock arrival at the reference
+output -max   budget - early arrival - pessimism credit
+output -min   budget - late arrival + pessimism credit
+============  ==================================================
+
+The timer counts an input delay with a reference pin from that pin's
+arrival on the same side, and no clock has a source latency, which the
+timer would add to both forms. For an output, the reference stands for
+the capturing register, and the timer removes the clock path pessimism
+that the launching register shares with it. The credit of each port is
+its slack with the project SDC less its slack with pessimism removal
+off, rounded to 0.01 ps. It is 9.17 to 22.85 ps on the slice and 9.32 to
+78.45 ps on the top at SS. The largest credits are on the AXI outputs,
+whose registers share nearly all of the ``axi_clk`` tree with the
+reference. A comment above each group of ports gives its budgets and
+credit, and the header names the reference pins and their arrivals.
+
+The top bounds its resets with ``set_max_delay -ignore_clock_latency``
+from ``rst_n`` and ``axi_rst_n``. Such a bound takes an output delay as
+its bare number, so the hand-off SDC adds a bound from the same port to
+each output whose delay changed, with the first bound plus that change
+(752.36 ps from ``rst_n`` to ``grp_stall`` at SS). The timer variable
+``sta_preset_clear_arcs_enabled`` is carried over as well.
+
+Since every number holds the clock arrival of one corner, each SDC serves
+its own corner alone, and its header says so.
+
+3 Check
+=======
+
+The check reads the written SDC in a new session and times every port
+again. It fails on a ``source`` line, on sign-off's budget procedures,
+on a warning that the project SDC does not give too, on a port with a
+slack under one SDC alone, and on a port slack or worst slack of the
+design that differs by more than 0.1 ps. At the top both SDCs give the
+router's warning STA-3793 on the tied ``scan_en`` pins of the slice
+models, which is therefore accepted.
+
+``make handoff-sdc`` ran on ``build/irf_slice/final.odb`` of 09:09 with
+the slice views of 09:09, and on ``build/irf_top/final.odb`` of 12:41.
+The 24 sessions took 1 minute 42 seconds and all passed. The worst port
+slacks with the project SDC and with the plain SDC are listed below, in
+ps, with the largest difference at any port.
+
+=============  =====  ======  =========  =========  =======  =======  ==========
+level          mode   corner  setup,     setup,     hold,    hold,    largest
+                              project    plain      project  plain    difference
+=============  =====  ======  =========  =========  =======  =======  ==========
+``irf_slice``  func   SS          98.05      98.04    52.67    52.67       0.004
+``irf_slice``  func   TT         185.10     185.10    28.59    28.59       0.003
+``irf_slice``  func   FF         233.31     233.32    14.37    14.37       0.004
+``irf_slice``  shift  SS        7217.14    7217.13    52.67    52.67       0.005
+``irf_slice``  shift  TT        7310.59    7310.59    28.59    28.59       0.004
+``irf_slice``  shift  FF        7350.76    7350.76    14.37    14.37       0.004
+``irf_top``    func   SS          97.19      97.19    33.02    33.02       0.004
+``irf_top``    func   TT         274.48     274.48    15.62    15.62       0.004
+``irf_top``    func   FF         345.87     345.87     5.04     5.04       0.003
+``irf_top``    shift  SS        7252.87    7252.86    33.02    33.02       0.006
+``irf_top``    shift  TT        7484.03    7484.04    15.62    15.62       0.006
+``irf_top``    shift  FF        7615.13    7615.13     5.04     5.04       0.003
+=============  =====  ======  =========  =========  =======  =======  ==========
+
+The slice has 693 ports and the top 2,517, clocks left out. The
+differences come from the rounding of the credit. The summary of one
+check reads::
+
+    irf_top_func_FF: 2517 ports, worst port setup 345.8737 / 345.8737 ps,
+      worst setup 345.8737 / 345.8737 ps, worst port hold 5.0355 / 5.0355 ps,
+      worst hold 5.0355 / 5.0355 ps (project / plain), largest port
+      difference 0.0029 ps, 1 warnings: PASS
+
+The four SDC files at SS were also read once in OpenSTA 3.1.0, with the
+routed netlists and the SS Liberty but no parasitics, and gave no warning
+beyond those of the kit's Liberty files.
+
+4 Self-test
+===========
+
+``make handoff-selftest`` checks three copies of the slice's ``func``
+SDC at SS, each of which must fail: ``res_data`` 1 ps later on
+``-max``, ``par_err`` without its output delays, and an input delay on a
+port that the slice lacks. All three fail as they must::
+
+    HANDOFF FAIL: irf_slice_func_SS: res_data[0] setup slack 154.9033 ps
+      with the plain SDC, 155.9034 ps with the project's
+    HANDOFF FAIL: irf_slice_func_SS: par_err[0] has a setup slack with one
+      SDC alone (project '119.163391', plain '')
+    HANDOFF FAIL: irf_slice_func_SS: warning: [WARNING STA-0366] port
+      'no_such_port' not found.
+
+A missing database, SDC or slack file fails the check as well.
+
+5 Set on the present files
+==========================
+
+``make handoff`` itself was not run, since its prerequisites reach the
+layout and view stages. ``make -n handoff`` lists the stamps of those
+stages, the twelve SDC steps and checks, the input check and the copy.
+The input check and the copy ran on the present files with the SDC of
+section 3. The input check failed on the top's IR maps, which were drawn
+at 11:26::
+
+    HANDOFF FAIL: build/ir_maps/irf_top_VDD.png is older than build/irf_top/final.odb
+    HANDOFF FAIL: build/ir_maps/irf_top_VSS.png is older than build/irf_top/final.odb
+
+Without that check, the copy gave 65 files, 484 MB in all, with their
+``SHA256SUMS``. Its top views were those of 11:15, which precede the
+top's final database and which ``make handoff`` writes again. The flat timing reports in it are those of the last
+flat run, whose summary reads::
+
+    mode   corner     setup  setup TNS      hold   hold TNS
+    func   SS       116.0        0.0      10.9        0.0
+    func   FF       345.9        0.0      -4.5      -14.5
+    FLAT TIMING FAIL
+
+The set copies every report as it stands, and judging them is left to
+sign-off and the flat run.
+
+6 Not checked
+=============
+
+The check compares two sessions of the router's timer. Sign-off picks
+its reference registers and extracts in a session of its own, so its
+port slacks can differ from the figures above by the gap between the two
+references and the two extractions. That gap was not measured.
+
+The pessimism credit at the outputs follows sign-off's reading of the
+reference register as the capturing register. A capturing register in
+the integrating design shares the block's tree only up to the clock
+port, so it would not earn that credit. It is kept here so that the
+plain SDC reproduces the signed-off slack, and the comments give each
+group's credit so that an integrator can take it out.
+
+The step refuses what it does not convert, rather than passing it on: a
+clock latency, a reference on a falling clock edge, a clock with two
+reference pins, and a bound with ``-ignore_clock_latency`` that names
+its end points or edges. None occurs in the present SDC files. Paths
+inside a level are compared only through the worst setup and hold slack
+of the design.
