@@ -261,7 +261,7 @@ handoff-selftest: | kit
 # does not hide another, and the target fails if any of them fails.
 SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
 SIGNOFF_CHECKS = signoff-run-slice signoff-run-top floorplan-slice-final floorplan-top-final \
-                 cell-count flat-timing hold-gap-top scan-sim reset-xcheck ir-maps
+                 cell-count cell-account-top flat-timing hold-gap-top scan-sim reset-xcheck ir-maps
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -364,3 +364,48 @@ hold-gap-selftest:
 	  { echo "SELFTEST FAIL: the missing table failed, but not on reading it"; exit 1; }
 	@cat $(HOLD_GAP)/selftest/bad.log $(HOLD_GAP)/selftest/missing.log
 	@echo "selftest: the unparsed slack and the missing table fail as they must"
+
+# ----------------------------------------------------------------------
+# Cell account of the top
+# ----------------------------------------------------------------------
+
+# The top's instances by kind and stage, and its hold cells by path,
+# as tables for the run record. It reads the DEF of every stage, and no
+# stage is a prerequisite.
+CELL_ACCOUNT          = build/cell_account
+CELL_ACCOUNT_SELFTEST = build/cell_account_selftest
+CELL_ACCOUNT_STAGES   = $(foreach step,$(TOP_STAGES),build/irf_top/$(word 2,$(subst :, ,$(step))).def)
+CELL_ACCOUNT_VIEWS    = --netlist build/irf_top/1_synth.v --lef $(SC_LEF) $(SLICE_VIEWS)/irf_slice.lef \
+                        --block-lib $(SLICE_VIEWS)/irf_slice_FF.lib
+
+.PHONY: cell-account-top cell-account-selftest
+cell-account-top:
+	@mkdir -p $(CELL_ACCOUNT)
+	$(PYTHON) scripts/cell_account.py $(CELL_ACCOUNT_VIEWS) --trace build/irf_top/final.def \
+	  --stages $(CELL_ACCOUNT_STAGES) | tee $(CELL_ACCOUNT)/irf_top.rst
+
+# Four broken inputs, each of which must fail on its own fault: a DEF cut
+# off inside its nets, a DEF without COMPONENTS, a component line that
+# does not parse, and a stage that does not exist.
+cell-account-selftest:
+	@rm -rf $(CELL_ACCOUNT_SELFTEST) && mkdir -p $(CELL_ACCOUNT_SELFTEST)
+	@head -n 400000 build/irf_top/final.def > $(CELL_ACCOUNT_SELFTEST)/truncated.def
+	@sed '/^COMPONENTS /,/^END COMPONENTS/d' build/irf_top/2_floorplan.def > $(CELL_ACCOUNT_SELFTEST)/no_components.def
+	@sed '0,/^    - /s//    ~ /' build/irf_top/2_floorplan.def > $(CELL_ACCOUNT_SELFTEST)/garbled.def
+	@for case in truncated no_components garbled absent; do \
+	  if $(PYTHON) scripts/cell_account.py $(CELL_ACCOUNT_VIEWS) \
+	      --stages $(CELL_ACCOUNT_SELFTEST)/$$case.def build/irf_top/final.def \
+	      > $(CELL_ACCOUNT_SELFTEST)/$$case.log 2>&1; then \
+	    echo "SELFTEST FAIL: the $$case DEF passed"; exit 1; \
+	  fi; \
+	done
+	@grep -q 'ACCOUNT FAIL: .*truncated.def: the file ends inside NETS' $(CELL_ACCOUNT_SELFTEST)/truncated.log || \
+	 { echo "SELFTEST FAIL: the truncated DEF failed, but not on its end"; cat $(CELL_ACCOUNT_SELFTEST)/truncated.log; exit 1; }
+	@grep -q 'ACCOUNT FAIL: .*no_components.def: no COMPONENTS section' $(CELL_ACCOUNT_SELFTEST)/no_components.log || \
+	 { echo "SELFTEST FAIL: the DEF without COMPONENTS failed otherwise"; cat $(CELL_ACCOUNT_SELFTEST)/no_components.log; exit 1; }
+	@grep -q 'ACCOUNT FAIL: .*garbled.def line [0-9]*: unparsed line' $(CELL_ACCOUNT_SELFTEST)/garbled.log || \
+	 { echo "SELFTEST FAIL: the garbled DEF failed, but not on its line"; cat $(CELL_ACCOUNT_SELFTEST)/garbled.log; exit 1; }
+	@grep -q 'ACCOUNT FAIL: cannot read .*absent.def' $(CELL_ACCOUNT_SELFTEST)/absent.log || \
+	 { echo "SELFTEST FAIL: the missing DEF failed otherwise"; cat $(CELL_ACCOUNT_SELFTEST)/absent.log; exit 1; }
+	@cat $(CELL_ACCOUNT_SELFTEST)/*.log
+	@echo "selftest: the truncated, sectionless, garbled and missing DEFs fail as they must"
