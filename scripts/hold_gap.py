@@ -77,6 +77,13 @@ def main():
     print(f"{'end':56s} {'flow':>8s} {'sign-off':>9s} {'gap':>7s}")
     for gap, end, flow_slack, signoff_slack in pairs[-5:][::-1]:
         print(f"{end:56s} {flow_slack:8.1f} {signoff_slack:9.1f} {gap:+7.1f}")
+    # The ECO's margin acts on ends with little hold in the flow, so the
+    # gap is also given by the flow's slack.
+    print(f"{'flow slack under, ps':>22s} {'ends':>6s} {'largest gap':>12s}")
+    for band in (10.0, 15.0, 20.0, limit):
+        inside = [pair[0] for pair in pairs if pair[2] < band]
+        largest = f"{max(inside):+12.1f}" if inside else f"{'none':>12s}"
+        print(f"{band:22.0f} {len(inside):6d} {largest}")
     worst = min(pairs, key=lambda pair: pair[3])
     print(f"worst end at sign-off: {worst[1]} {worst[3]:.1f} ps (flow {worst[2]:.1f} ps)")
 
