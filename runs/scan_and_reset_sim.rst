@@ -199,5 +199,28 @@ target                            content                             wall time
 
 The top's run at 64 entries took 6 s. Timing is not simulated (no
 delays, no checks of setup and hold), so the hold of the scan links is
-left to static timing. The reset check has not yet run on a placed or
-routed top, whose scan flops see ``scan_en`` low.
+left to static timing.
+
+6 Runs on the release layouts
+=============================
+
+The release run (``make signoff`` at commit cfdbd06, Sign-off runs,
+section 1) ran the scan shift through the 4 chains of the slice and the 39
+chains of the top, on netlists written from both routed databases, and
+every chain passed. Its reset check ran on the RTL and on the synthesized
+top with the routed slice netlist, and both passed.
+
+``make reset-xcheck-routed`` then ran the reset check on the routed and
+mended top netlist (``build/sim/irf_top.v``, from ``final.odb`` of the
+release build), whose scan flops see ``scan_en`` low, with the routed
+slice netlist in each slice instance. It passed with no unknown sample
+after any output's rule applies, and it is now part of ``make
+reset-xcheck``. The lines of that run are quoted below.
+
+::
+
+   grp_stall: last unknown at 187 ps, 0 samples unknown after its rule applies
+   opd_valid: last unknown at 187 ps, 0 samples unknown after its rule applies
+   s_axi_rvalid: last unknown at 937 ps, 0 samples unknown after its rule applies
+   u_slice_0.par_err: last unknown at 5562 ps, 0 samples unknown after its rule applies
+   reset xcheck netlist: reset xcheck: 1 passed, 0 failed, simulator exit 0, 2 s

@@ -83,8 +83,8 @@ scan-sim-selftest: $(SIM_SLICE) $(SIM_CELLS)
 
 TOP_SYNTH = build/irf_top/1_synth.v
 
-.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-selftest
-reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-routed reset-xcheck-selftest
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-routed
 
 reset-xcheck-rtl:
 	scripts/reset_xcheck.sh rtl $(SIM_BUILD)/reset_rtl rtl
@@ -93,6 +93,10 @@ reset-xcheck-rtl:
 # The synthesized netlist is read where it lies, never rebuilt from here.
 reset-xcheck-netlist: $(SIM_SLICE) $(SIM_CELLS)
 	scripts/reset_xcheck.sh netlist $(SIM_BUILD)/reset_netlist $(TOP_SYNTH) $(SIM_SLICE) $(SIM_CELLS)
+
+# The routed top, mended and stitched, with the slice's layout netlist
+reset-xcheck-routed: $(SIM_SLICE) $(SIM_TOP) $(SIM_CELLS)
+	scripts/reset_xcheck.sh netlist $(SIM_BUILD)/reset_routed $(SIM_TOP) $(SIM_SLICE) $(SIM_CELLS)
 
 # A copy of the RTL loses the reset of the read response valid.
 RESET_SELFTEST = $(SIM_BUILD)/reset_selftest
