@@ -167,20 +167,6 @@ as they must::
 
 A missing slice SPEF, or a slice instance without one, fails as well.
 
-5 Not checked
-=============
-
-The routed top holds six shorts that the router left, on M2 and M6 at
-about (175 to 183, 178 to 183) um in the north strip. Extraction warned
-on the twelve nets involved and timed each alone, so the figures above
-assume that these shorts are mended without changing those nets much.
-
-The top SDC picks its reference register at the mean of every register
-in the flat design, the slices' included, where sign-off picks it among
-the top's own registers. The port budgets therefore count from a
-register a few ps away from the one that sign-off uses. Both SPEF files
-are written without coupling capacitance, and the TT corner is not timed.
-
 5 Results after the route closure and the hold ECO
 ==================================================
 
@@ -207,5 +193,97 @@ references the port delays to a mean arrival that includes the slices'
 registers, which reach the clock earlier, and extracts the top itself, so
 it reads a few ps less hold than sign-off. Every slice port register lies
 within the window: the farthest is 39.3 ps early at SS (``u_slice_0``)
-and 22.5 ps early at FF. The miss stands in the pending list, and the
-next ECO round takes a margin of 15 ps at FF.
+and 22.5 ps early at FF. Section 6 gives the cause and the fix.
+
+6 Results after the ECO against both analyses
+=============================================
+
+The miss of section 5 came from the port reference. The top's constraints
+pick the register at the mean clock arrival. In the top's own analysis
+that is a top register, ``u_scoreboard.producer[192]`` at 270.5 ps at FF,
+while the flat run takes the mean over the slices' registers too and picks
+a register at 257.0 ps. Every path from an input port therefore starts
+13.5 ps earlier in the flat run, and the top's own extraction differs from
+sign-off's by a few ps more. The worst end is listed below, in ps.
+
+============================================  =========  =========  =====
+``g_write[10].launch_mask[6]/SI``, FF         reference  capture    hold
+============================================  =========  =========  =====
+ECO stage, the top's own analysis             270.5      311.3      +9.0
+top sign-off                                  270.5      316.0      +3.9
+flat run                                      257.0      311.3      -4.5
+============================================  =========  =========  =====
+
+The ECO stage took only ends under its 8 ps margin in its own analysis, so
+it left this end alone. It now runs the flat analysis at FF in both modes
+on the routed top (``FLAT_HOLD_LIMIT``), reads the hold ends of the top's
+registers that it lists, and judges every end by the lower of the two
+slacks. The margin covers the flow's extraction, measured against sign-off
+by ``make hold-gap-top`` (Sign-off runs, section 2): the flow reads up to
+7.2 ps more hold than sign-off on the 4,358 top ends under 30 ps at FF,
+so the margin is 7.5 ps. Scan links are mended on the SI pin alone, which
+leaves the functional D path as it was. After the route the stage runs the
+flat analysis again and fails unless it passes.
+
+On the routed top of the release build the stage added 169 delay cells and
+rerouted 317 nets with no router violation. Its figures are listed below,
+in ps, from ``build/irf_top/reports/12_eco_timing.rpt``.
+
+==============================  =========  =========
+figure                          before     after
+==============================  =========  =========
+own analysis, hold at FF        -5.5       +7.6
+own analysis, setup at SS       +93.4      +93.4
+flat, worst top end at FF       -12.5      +7.2
+flat analysis at FF             fails      passes
+delay cells                                169
+==============================  =========  =========
+
+Of the 169 cells, 135 went to ``u_issue``, on ends that the issue group
+inputs reach and that only the flat analysis put under the margin, 31 to
+``u_bypass_ctrl``, and one each to ``u_axi_regs`` and ``u_core_reset``.
+The least setup slack at SS on a mended end is +112.0 ps
+(``u_issue.src_valid[19]``).
+
+``make flat-timing`` in the release run (``make signoff`` at commit
+cfdbd06, Sign-off runs, section 1) passes on the mended top. Its slacks
+are listed below, in ps.
+
+======  ======  =======  =========  =====  ========
+mode    corner  setup    setup TNS  hold   hold TNS
+======  ======  =======  =========  =====  ========
+func    SS      +118.1   0          +28.9  0
+func    FF      +345.9   0          +2.4   0
+shift   SS      +7246.5  0          +28.9  0
+shift   FF      +7614.7  0          +2.4   0
+======  ======  =======  =========  =====  ========
+
+The least hold at FF is now on ``res_data`` into the stage 1 registers of
+``u_slice_4`` (``res_data[230]`` to ``u_bypass.stage1[30]``), whose port
+registers are clocked 3.7 ps after the top's mean at FF while the flat
+port reference sits 26 ps before it. The top's own ends have +7.2 ps or
+more, the ``clk`` to ``axi_clk`` crossing +9.2 ps, and the paths out of
+the slices +26.2 ps. The slice's own sign-off gives +12.0 ps on its
+``res_data`` ends, so the flat analysis reads 9.6 ps less there. The
+ECO stage mends only the top's own registers, since a slice end can take
+delay only on the top's net to the slice pin, and it leaves this path with
+2.4 ps over the 10 ps of hold uncertainty.
+
+Every slice port register lies within the window: the farthest is 39.3 ps
+early at SS (``u_slice_0``) and 22.5 ps early at FF, and the spread of the
+top's ``clk`` registers and the slice port registers together is 63.7 ps at
+SS and 37.5 ps at FF.
+
+7 Not checked
+=============
+
+The routed top of section 2 held six shorts that the router left, on M2
+and M6 at about (175 to 183, 178 to 183) um in the north strip, so its
+figures assumed that they would be mended without changing those nets
+much. The tops of sections 5 and 6 were routed with no violation.
+
+The top SDC picks its reference register at the mean of every register
+in the flat design, the slices' included, where sign-off picks it among
+the top's own registers, 13.5 ps later at FF. The ECO stage takes both
+into account, but sign-off never times the flat design. Both SPEF files
+are written without coupling capacitance, and the TT corner is not timed.
