@@ -99,11 +99,11 @@ design that differs by more than 0.1 ps. At the top both SDCs give the
 router's warning STA-3793 on the tied ``scan_en`` pins of the slice
 models, which is therefore accepted.
 
-``make handoff-sdc`` ran on ``build/irf_slice/final.odb`` of 09:09 with
-the slice views of 09:09, and on ``build/irf_top/final.odb`` of 12:41.
-The 24 sessions took 1 minute 42 seconds and all passed. The worst port
-slacks with the project SDC and with the plain SDC are listed below, in
-ps, with the largest difference at any port.
+``make handoff`` ran after the release run (``make signoff`` at commit
+cfdbd06, Sign-off runs, section 1), in the same clone and build folder,
+and wrote and checked the twelve SDC files on the release databases. All
+passed. The worst port slacks with the project SDC and with the plain SDC
+are listed below, in ps, with the largest difference at any port.
 
 =============  =====  ======  =========  =========  =======  =======  ==========
 level          mode   corner  setup,     setup,     hold,    hold,    largest
@@ -115,26 +115,23 @@ level          mode   corner  setup,     setup,     hold,    hold,    largest
 ``irf_slice``  shift  SS        7217.14    7217.13    52.67    52.67       0.005
 ``irf_slice``  shift  TT        7310.59    7310.59    28.59    28.59       0.004
 ``irf_slice``  shift  FF        7350.76    7350.76    14.37    14.37       0.004
-``irf_top``    func   SS          97.19      97.19    33.02    33.02       0.004
-``irf_top``    func   TT         274.48     274.48    15.62    15.62       0.004
-``irf_top``    func   FF         345.87     345.87     5.04     5.04       0.003
-``irf_top``    shift  SS        7252.87    7252.86    33.02    33.02       0.006
-``irf_top``    shift  TT        7484.03    7484.04    15.62    15.62       0.006
-``irf_top``    shift  FF        7615.13    7615.13     5.04     5.04       0.003
+``irf_top``    func   SS          97.36      97.36    44.72    44.72       0.004
+``irf_top``    func   TT         275.40     275.40    19.82    19.82       0.004
+``irf_top``    func   FF         345.87     345.87     7.63     7.63       0.005
+``irf_top``    shift  SS        7253.03    7253.02    44.72    44.72       0.006
+``irf_top``    shift  TT        7484.92    7484.92    19.82    19.82       0.006
+``irf_top``    shift  FF        7616.37    7616.37     7.63     7.63       0.005
 =============  =====  ======  =========  =========  =======  =======  ==========
 
 The slice has 693 ports and the top 2,517, clocks left out. The
-differences come from the rounding of the credit. The summary of one
-check reads::
+differences come from the rounding of the credit. The first trial of the
+step, on the top of commit 402be9b, gave the same slice figures and
+5.04 ps of port hold at the top at FF, before the ECO round of the
+release.
 
-    irf_top_func_FF: 2517 ports, worst port setup 345.8737 / 345.8737 ps,
-      worst setup 345.8737 / 345.8737 ps, worst port hold 5.0355 / 5.0355 ps,
-      worst hold 5.0355 / 5.0355 ps (project / plain), largest port
-      difference 0.0029 ps, 1 warnings: PASS
-
-The four SDC files at SS were also read once in OpenSTA 3.1.0, with the
-routed netlists and the SS Liberty but no parasitics, and gave no warning
-beyond those of the kit's Liberty files.
+The four SDC files at SS of that trial were also read once in OpenSTA
+3.1.0, with the routed netlists and the SS Liberty but no parasitics, and
+gave no warning beyond those of the kit's Liberty files.
 
 4 Self-test
 ===========
@@ -153,31 +150,14 @@ port that the slice lacks. All three fail as they must::
 
 A missing database, SDC or slack file fails the check as well.
 
-5 Set on the present files
-==========================
+5 Set of the release
+====================
 
-``make handoff`` itself was not run, since its prerequisites reach the
-layout and view stages. ``make -n handoff`` lists the stamps of those
-stages, the twelve SDC steps and checks, the input check and the copy.
-The input check and the copy ran on the present files with the SDC of
-section 3. The input check failed on the top's IR maps, which were drawn
-at 11:26::
-
-    HANDOFF FAIL: build/ir_maps/irf_top_VDD.png is older than build/irf_top/final.odb
-    HANDOFF FAIL: build/ir_maps/irf_top_VSS.png is older than build/irf_top/final.odb
-
-Without that check, the copy gave 65 files, 484 MB in all, with their
-``SHA256SUMS``. Its top views were those of 11:15, which precede the
-top's final database and which ``make handoff`` writes again. The flat timing reports in it are those of the last
-flat run, whose summary reads::
-
-    mode   corner     setup  setup TNS      hold   hold TNS
-    func   SS       116.0        0.0      10.9        0.0
-    func   FF       345.9        0.0      -4.5      -14.5
-    FLAT TIMING FAIL
-
-The set copies every report as it stands, and judging them is left to
-sign-off and the flat run.
+``make handoff`` wrote 65 files, 485 MB in all, into ``build/handoff/``
+with their ``SHA256SUMS``, from the release databases and the reports and
+maps of the release run. Its input check found every file present and
+newer than the level's database. The flat timing summary in the set reads
+FLAT TIMING PASS (setup +118.1 ps at SS, hold +2.4 ps at FF).
 
 6 Not checked
 =============
@@ -185,7 +165,9 @@ sign-off and the flat run.
 The check compares two sessions of the router's timer. Sign-off picks
 its reference registers and extracts in a session of its own, so its
 port slacks can differ from the figures above by the gap between the two
-references and the two extractions. That gap was not measured.
+references and the two extractions. For hold at the top, ``make
+hold-gap-top`` measures the extraction part end by end (Sign-off runs,
+section 2). The gap of the port references was not measured.
 
 The pessimism credit at the outputs follows sign-off's reading of the
 reference register as the capturing register. A capturing register in

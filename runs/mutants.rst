@@ -97,8 +97,8 @@ drawn from the RTL, and no separate proof was run.
 4 Runs
 ======
 
-The verdicts come from the two runs below. The first is the whole sign-off
-of the top (Sign-off runs, section 2), made by ``signoff run
+The verdicts come from the three runs below. The first is the whole sign-off
+of the top (Sign-off runs, section 4.2), made by ``signoff run
 signoff/irf_top.toml --record``. The second was made for this record by
 ``signoff run signoff/irf_top.toml --only bench,mutants -j 4 --out
 build/h_mutants/top``, with the testbench unchanged.
@@ -108,7 +108,11 @@ run                out folder                 94        103       bench
 =================  =========================  ========  ========  ===========
 whole sign-off     ``build/signoff/irf_top``  survived  survived  8 of 8 pass
 bench and mutants  ``build/h_mutants/top``    survived  survived  8 of 8 pass
+release run        ``build/signoff/irf_top``  survived  survived  8 of 8 pass
 =================  =========================  ========  ========  ===========
+
+The release run is the top's whole sign-off within ``make signoff`` at
+commit cfdbd06 (Sign-off runs, section 1), which drew the same mutants.
 
 Both runs give the same counts, quoted below from the second.
 
