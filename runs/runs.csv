@@ -24,3 +24,5 @@ irf_top,route-10,9_groute,46.6,0,-11.8,0,,,cells over the monitor channel padded
 irf_top,route-11,10_droute,,,,0,6,,four calls in 45 min; six shorts left by u_slice_3
 irf_top,route-11,11_finish,28.9,0,1.4,0,6,4674.8,routed and extracted from the open route; four detoured nets over the slew limit
 irf_top,route-12,12_eco,93.4,0,0.1,,0,4916.7,14 HB1xp67 on the D and SI pins of the rd_addr hold misses (-5.5 ps at FF); 28 nets rerouted; flat timing still misses hold at FF by 12.5 ps on port paths
+irf_top,route-13,12_eco,93.4,0,7.6,,0,4700.1,169 delay cells on ends under 7.5 ps in the own or the flat analysis at FF; flat hold -12.5 to +2.4 ps; release run at cfdbd06
+irf_top,place-trial,9_groute,,,,137,,,no placement buffers kept in 5_gplace; 15836 buffers at 7_dplace; global route overflowed; dropped

@@ -17,16 +17,16 @@ irf_slice,wire_length_um,294938
 irf_top,bench_groups_per_cycle,1
 irf_top,bench_workload_end_ns,1543.12
 irf_top,bench_workload_start_ns,43.125
-irf_top,cell_area_um2,4692.14
+irf_top,cell_area_um2,4700.11
 irf_top,core_area_um2,86117.7
 irf_top,die_area_um2,86792.2
 irf_top,excepted_endpoints,212
 irf_top,exceptions,7
-irf_top,hold_slack_ns,0.003891
+irf_top,hold_slack_ns,0.006144
 irf_top,max_delays_ns,3.75
 irf_top,period_ns,1.25
-irf_top,power_mw,80.187
-irf_top,setup_slack_ns,0.100644
+irf_top,power_mw,80.1964
+irf_top,setup_slack_ns,0.100639
 irf_top,synth_cells,21256
 irf_top,timed_endpoints,22926
-irf_top,wire_length_um,498082
+irf_top,wire_length_um,498174
