@@ -17,9 +17,21 @@ numbers are 7 bits wide. The ports and their budgets are given in the
 Fiora-IRF interface, section 3, and the floorplan in the Fiora-IRF
 specification, section 8.
 
-The block is not yet signed off as a whole. The open items are listed in
-section 10. Each figure below names the run that gave it, and section 11
-gives the record and commit of each run.
+The block is signed off at both levels. The release run rebuilt the slice
+and the top from the RTL to GDS, the whole sign-off of each level gave
+SIGNOFF PASS, and every check of the project passed as well. Leaving aside
+the slices, taps, decap and filler, the top holds 36,018 cells with
+4,700.1 um2 of area. Its utilization with the slices is 76.8%, and its
+layout has no DRC marker in the judged rules and no router violation (top
+sign-off).
+
+Some items stay open. Two control mutants of the top survive its testbench,
+the flat run meets hold at FF by 2.4 ps only, and the flow reads up to
+7.7 ps more hold than sign-off at the top. DRC, LVS, IR drop and the
+corners are checked in part, and sign-off does not check the skew between
+the clock pins or the switching of ``scan_en``. Section 10 lists these
+items. Each figure below names the run that gave it, and section 11 gives
+the record and commit of each run.
 
 2 Outline
 =========
@@ -118,8 +130,8 @@ lies straight above the scan pin of its slice. ``opd_valid`` sits under
 channel 3-4, the plain channel nearest the centre of the die.
 
 VDD and VSS are 65 vertical M9 straps each, 1.6 um wide, every 6.4 um
-for each rail. The VDD straps are centred at 4.54 + 6.4k um and the VSS
-straps at 1.34 + 6.4k um (k = 0 to 64), and both run from 0.53 to
+for each rail. The VDD straps are centred at 5.34 + 6.4k um and the VSS
+straps at 2.14 + 6.4k um (k = 0 to 64), and both run from 0.53 to
 207.10 um (top layout).
 
 4 Monitor keep-out
@@ -144,10 +156,11 @@ The rows of the top are cut around the keep-out, and cells of the top
 are placed in the channel above and below it. The keep-out stays out of
 the north strip, where the select trunk runs (the specification, section
 8). The worst static drops of the top lie in that strip (section 8.3),
-about 67 um north of the keep-out. The block reserves no route into the
+about 68 um north of the keep-out. The block reserves no route into the
 keep-out, so the wiring and supply of the monitor must be planned with
-the block. Note that the abstract of the top obstructs the keep-out
-(section 10).
+the block. The hand-off abstract of the top leaves the keep-out open on
+the implant layers and on M1 to M5, and obstructs M6 to M9 over the
+whole die (hand-off set).
 
 5 Clocks
 ========
@@ -201,18 +214,21 @@ inside the block (top layout).
 
 The block times the crossings between ``clk`` and ``axi_clk`` as
 synchronous, with both pins ideal and aligned. Any skew between the two
-pins comes off the crossing margins, which are listed below (top
-sign-off, ``func``).
+pins comes off the crossing margins. The margins in ``func`` are listed
+below. The top sign-off gives them between registers of the top, and the
+flat run gives the hold over all paths between the two clocks.
 
-==========================  ============  ===========
-crossing                    setup at SS   hold at FF
-==========================  ============  ===========
-``clk`` to ``axi_clk``      +810.8 ps     +12.0 ps
-``axi_clk`` to ``clk``      +475.6 ps     +36.8 ps
-==========================  ============  ===========
+======================  ===========  ===========  ===========
+crossing                setup at SS  hold at FF   hold at FF,
+                                                  flat run
+======================  ===========  ===========  ===========
+``clk`` to ``axi_clk``  +810.8 ps    +12.0 ps     +9.2 ps
+``axi_clk`` to ``clk``  +475.6 ps    +36.8 ps     +45.8 ps
+======================  ===========  ===========  ===========
 
-The hold margins bind. The chip must deliver each rising edge of
-``axi_clk`` at its pin less than 12 ps after and less than 36 ps before
+The hold margins bind, and the flat run reads the smaller margin on
+``clk`` to ``axi_clk``. The chip must deliver each rising edge of
+``axi_clk`` at its pin less than 9 ps after and less than 36 ps before
 the rising edge of ``clk`` that it is aligned with.
 
 5.4 Slices inside the top
@@ -244,11 +260,14 @@ The worst slacks of each run are listed below.
 run             setup, SS   hold, FF          setup, shift, SS
 ==============  ==========  ================  ===================
 slice sign-off  +126.0 ps   +12.0 ps          +7,243.8 ps
-top sign-off    +100.6 ps   +3.9 ps           +7,318.2 ps
-flat run        +116.0 ps   -4.5 ps           +7,244.4 ps
+top sign-off    +100.6 ps   +6.1 ps           +7,318.2 ps
+flat run        +118.1 ps   +2.4 ps           +7,246.5 ps
 ==============  ==========  ================  ===================
 
-The flat run misses hold at FF in both modes (section 10).
+The least hold of the flat run, in both modes, lies on ``res_data[230]``
+into the stage 1 register ``u_bypass.stage1[30]`` of ``u_slice_4``. The
+slice sign-off gives +12.0 ps on the same end, so the flat analysis reads
+9.6 ps less there (section 10).
 
 6 Resets
 ========
@@ -275,7 +294,7 @@ reset          held low at least   while low                       after release
 
 The paths from each reset pin to its synchronizer and to the outputs
 that it blocks are bounded to one cycle of its clock (1,250 ps and
-2,500 ps). They are met with 347.2 ps and 1,216.1 ps to spare at SS (top
+2,500 ps). They are met with 347.0 ps and 1,216.1 ps to spare at SS (top
 sign-off), and their hold is not timed.
 
 Both resets must be applied after power-up, with the clocks running. If
@@ -287,7 +306,8 @@ at a core reset are cancelled, and their writes may or may not reach the
 file (the interface, section 7.1).
 
 The reset check found no unknown control output after either reset, on
-the RTL and on the synthesized top with the routed slice netlist. The
+the RTL, on the synthesized top and on the routed top, each with the
+routed slice netlist. The
 ``par_err`` outputs of the slices are known from the fifth ``clk`` edge
 after ``rst_n`` falls (reset check).
 
@@ -334,8 +354,7 @@ port                       mode   timing
                                   ``clk`` in the timing of the flow
 =========================  =====  =============================================
 
-The top meets setup in shift mode with 7,318.2 ps to spare at SS (top
-sign-off).
+The setup slacks in shift mode are listed in section 5.5.
 
 7.3 scan_en
 -----------
@@ -343,16 +362,18 @@ sign-off).
 ``scan_en`` selects the scan input of every flop and opens every clock
 gate through its test pin. Inside the top it drives a repaired buffer
 tree for the flops of the top and a branch of its own to the eight
-slices, a BUFx8 placed at the middle of their ``scan_en`` pins (top
-layout). Sign-off holds ``scan_en`` constant in each mode, so its change
-between shift and capture is timed only by the flow, which reads the
-functional constraints with ``scan_en`` free and meets the 250 ps budget
-on the top layout.
+slices. The branch starts at ``scan_en_slices_buffer``, placed at the
+middle of their ``scan_en`` pins, which repair sized up and extended with
+buffers along the north strip (top layout). Sign-off holds ``scan_en``
+constant in each mode, so its change between shift and capture is timed
+only by the flow. The flow reads the functional constraints with
+``scan_en`` free and meets the 250 ps budget on the top layout, where its
+ECO stage reports +93.4 ps of setup at SS and +7.6 ps of hold at FF over
+all paths.
 
-The scan shift simulation passed all 39 chains with four patterns each,
-on the routed top that preceded the top layout (scan shift run). The
-chains of the top layout have the same lengths but have not been
-simulated.
+The scan shift simulation passed the 39 chains of the top and the four
+chains of the slice with four patterns each, on the routed netlists of
+both levels (scan shift run).
 
 8 Power
 =======
@@ -428,111 +449,152 @@ sign-off).
 ================
 
 ``make handoff`` writes one set of files for each level, in
-build/handoff/irf_slice/ and build/handoff/irf_top/. The files and the
-targets that make their sources are listed below.
+build/handoff/irf_slice/ and build/handoff/irf_top/, with a SHA256SUMS
+file over both beside them. It does not run sign-off, flat timing or the
+IR maps, and it fails when an input is missing or when a report or map is
+older than the level's routed database. The files, with LEVEL for the name of
+the level, and the targets that make their sources are listed below.
 
-================  ================================================  ============================
-file              content                                           made by
-================  ================================================  ============================
-GDS               final layout, the slice GDS merged into the top   ``make slice``, ``make top``
-LEF               abstract with outline, pins and obstructions      ``make views-slice``,
-                                                                    ``make views-top``
-Liberty           timing models at SS (0.63 V, 100 C), TT (0.70 V,  ``make views-slice``,
-                  25 C) and FF (0.77 V, 0 C)                        ``make views-top``
-netlist           routed Verilog netlist, without filler, tap and   ``make views-slice``,
-                  decap cells                                       ``make views-top``
-SPEF              extracted parasitics, one file for every corner,  ``make views-slice``,
-                  since the kit has one set of extraction rules     ``make views-top``
-routed database   final database, the top after its hold ECO        ``make slice``, ``make top``
-SDC               one file per mode (func, shift) and corner (SS,   ``make handoff``
-                  TT, FF), with the port delays written by the
-                  timer as plain numbers after the clock tree, so
-                  that any timer reads them as they stand
-timing reports    both modes at SS and FF, from the whole sign-off  ``make signoff``,
-                  run of each level and from the flat run           ``make flat-timing``
-IR maps           static drop of VDD and VSS at each level          ``make ir-maps``, from the
-                                                                    sign-off runs
-SHA256SUMS        checksum of every file of the set                 ``make handoff``
-================  ================================================  ============================
+==================================  ===========================================  ==========================
+file                                content                                      made by
+==================================  ===========================================  ==========================
+``LEVEL.gds``                       final layout, the slice GDS merged into the  ``make gds-slice``,
+                                    top                                          ``make gds-top``
+``LEVEL.lef``                       abstract with outline, pins and              ``make views-slice``,
+                                    obstructions                                 ``make views-top``
+``LEVEL_SS.lib``,                   timing models at SS (0.63 V, 100 C), TT      ``make views-slice``,
+``LEVEL_TT.lib``,                   (0.70 V, 25 C) and FF (0.77 V, 0 C)          ``make views-top``
+``LEVEL_FF.lib``
+``LEVEL.v``                         routed Verilog netlist, without filler, tap  ``make views-slice``,
+                                    and decap cells                              ``make views-top``
+``LEVEL.spef``                      extracted parasitics, one file for every     ``make views-slice``,
+                                    corner, since the kit has one set of         ``make views-top``
+                                    extraction rules
+``LEVEL.odb``                       routed database, the top after its hold ECO  ``make slice``,
+                                                                                 ``make top``
+``sdc/LEVEL_MODE_CORNER.sdc``       plain SDC for ``func`` and ``shift`` at SS,  ``make handoff-sdc``
+                                    TT and FF
+``sdc/LEVEL_MODE_CORNER.check``     check of that SDC against the project SDC,   ``make handoff-sdc``
+                                    port by port
+``timing/MODE_CORNER_setup.rpt``,   both modes at SS and FF, from the whole      ``make signoff``
+``timing/MODE_CORNER_hold.rpt``     sign-off run of the level
+``timing/flat_summary.rpt``,        the flat run at SS and FF, in the set of     ``make flat-timing``
+``timing/flat_MODE_CORNER.rpt``     the top alone
+``ir/LEVEL_VDD.png``,               static drop of each rail, drawn from the     ``make ir-maps``
+``ir/LEVEL_VSS.png``                sign-off run of the level
+``SHA256SUMS``                      checksum of every file of the set            ``make handoff``
+==================================  ===========================================  ==========================
+
+The set of the release holds 65 files, 485 MB in all, besides SHA256SUMS
+(hand-off set). Each port delay of the plain SDC is a number against its
+clock's source edge, and a comment names the reference register that it
+counts from, so any timer reads the file as it stands. Each number
+holds the clock arrival of one corner, so each file serves its own corner
+alone. The output delays include the credit for clock path pessimism that
+sign-off gives between the launching register and the reference register.
+A capturing register of the chip shares the tree of the block only up to
+the clock pin and would not earn that credit, so the integrator must take
+it out (Hand-off runs, sections 2 and 6). The comment above each group of
+ports gives its credit, which is 9.32 to 78.45 ps at the top and 9.17 to
+22.85 ps at the slice at SS (hand-off set).
 
 10 Open items
 =============
 
-The block is not signed off as a whole. The items that are open or not
-checked are listed below.
+The items that stay open or are not checked are listed below.
 
-============================  ===========  ==========================================  ==============
-item                          state        detail                                      run
-============================  ===========  ==========================================  ==============
-flat timing, hold at FF       open         -4.5 ps (TNS -14.5 ps) on 10 ends of top    flat run
-                                           registers in both modes, scan links into
-                                           ``u_bypass_ctrl`` and issue group inputs
-                                           into ``u_issue``. The top sign-off meets
-                                           hold there. The next hold ECO round takes
-                                           a margin of 15 ps at FF.
-control mutants of the top    open         18 of 20 caught, against a bar of 70%. The  top sign-off
-                                           survivors are a reset term of a write
-                                           pipeline stage
-                                           (``u_bypass_ctrl.g_write[1].pending``) and
-                                           a term of the issue register load
-                                           (``u_issue.issue_load``).
-scan shift of the top layout  not run      The chains were last simulated on the       scan shift run
-                                           preceding routed top.
-reset check, routed top       not run      The check ran on the synthesized top        reset check
-                                           netlist.
-hand-off set                  not built    The set now in build/handoff/ predates the  present set
-                                           top layout.
-keep-out in the abstract      obstructed   The abstract written by the views stage     present set
-                                           obstructs M1 to M9 over the whole die, so
-                                           the keep-out must be taken from section 4
-                                           or from the GDS.
-skew of the clock pins        not checked  The skew between ``clk`` and ``axi_clk``    top sign-off
-                                           at the pins lies outside the timing of the
-                                           block, and is held by the rule of section
-                                           5.3.
-``scan_en`` switching         not checked  The change of ``scan_en`` between shift     top layout
-                                           and capture is timed by the flow alone.
-DRC                           partial      The deck ran on 177 of the 882 windows of   top sign-off,
-                                           the top in one draw, and on 36 of the 90    slice sign-off
-                                           windows of the slice in two draws. The
-                                           313,827 markers of the top and 17,348 of
-                                           the slice lie in rules that stock blocks
-                                           break too, and are not judged.
-LVS                           partial      The kit has no LVS deck. Metal and vias     top sign-off,
-                                           were traced to the cell pins, and the       slice sign-off
-                                           slices were not traced inside at the top.
-IR drop                       partial      Static only, with ideal bumps. Current      top sign-off,
-                                           density, dynamic drop and glitch power are  slice sign-off
-                                           not checked.
-corners                       partial      One set of extraction rules serves SS, TT   top sign-off,
-                                           and FF, and the flat run times SS and FF    flat run
-                                           only.
-============================  ===========  ==========================================  ==============
+=======================  ===========  ==========================================  ==============
+item                     state        detail                                      run
+=======================  ===========  ==========================================  ==============
+control mutants of the   open         18 of 20 caught, against a bar of 70%. The  top sign-off
+top                                   survivors are a reset term of a write
+                                      pipeline stage
+                                      (``u_bypass_ctrl.g_write[1].pending``) and
+                                      a term of the issue register load
+                                      (``u_issue.issue_load``). No stated rule
+                                      tells either apart from the design, and
+                                      the testbench may not reach inside it
+                                      (Surviving control mutants of the top,
+                                      section 1).
+flat timing, hold at FF  met, thin    +2.4 ps on ``res_data[230]`` into           flat run
+                                      ``u_slice_4`` (section 5.5). The top's
+                                      own ends have +7.2 ps or more, and the
+                                      ``clk`` to ``axi_clk`` crossing +9.2 ps.
+                                      The ECO stage mends only registers of the
+                                      top, and sign-off never times the flat
+                                      design.
+hold, flow against       open         The flow reads up to 7.7 ps more hold than  hold gap
+sign-off                              sign-off on the 4,357 ends of the top
+                                      under 30 ps at FF, against an ECO margin
+                                      of 7.5 ps, and up to 5.2 ps on the ends
+                                      under 15 ps in the flow (Sign-off runs,
+                                      section 2).
+skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``    top sign-off
+                                      at the pins lies outside the timing of the
+                                      block, and is held by the rule of section
+                                      5.3.
+``scan_en`` switching    not checked  The change of ``scan_en`` between shift     top layout
+                                      and capture is timed by the flow alone.
+DRC                      partial      The deck ran on 177 of the 882 windows of   top sign-off,
+                                      the top in one draw. It ran on 36 of the    slice sign-off,
+                                      90 windows of the slice, and another draw   slice DRC draw
+                                      passed on the same layout. The 313,829
+                                      markers of the top and 17,348 of the slice
+                                      lie in rules that stock blocks break too,
+                                      and are not judged. Second draw of the
+                                      top: see the Sign-off runs, section 3.
+LVS                      partial      The kit has no LVS deck. Metal and vias     top sign-off,
+                                      were traced to the cell pins, and the       slice sign-off
+                                      slices were not traced inside at the top.
+IR drop                  partial      Static only, with ideal bumps. Current      top sign-off,
+                                      density, dynamic drop and glitch power are  slice sign-off
+                                      not checked.
+corners                  partial      One set of extraction rules serves SS, TT   top sign-off,
+                                      and FF, and the flat run times SS and FF    flat run
+                                      only.
+=======================  ===========  ==========================================  ==============
+
+Four items of the earlier notes are closed by the release run. The scan
+chains of the routed top are simulated (section 7.3), the reset check runs
+on the routed top (section 6), the hand-off set is built from the release
+databases (section 9), and the abstract of the top is open at the monitor
+keep-out (section 4).
 
 11 Runs
 =======
 
 The runs that gave the figures above are listed below with their records
-and commits.
+and commits. The release run is ``make signoff`` on a fresh clone of
+commit cfdbd06 with an empty build folder (Sign-off runs, section 1). The
+lock check of both sign-off runs was not applicable there, because no
+locked copy stands beside the clone.
 
-==============  ==============================================  ========================  =====================
-run             record                                          commit                    target
-==============  ==============================================  ========================  =====================
-top layout      the routed and mended top, with its floorplan,  402be9b                   ``make top``
-                stitch and grid reports (Sign-off runs,
-                section 2)
-slice layout    the routed slice (Slice routing runs,           402be9b                   ``make slice``
-                section 2)
-slice sign-off  the whole sign-off run of the slice (Sign-off   46c07d5, RTL, model and   ``make signoff``
-                runs, section 1)                                testbench
-top sign-off    the whole sign-off run of the top (Sign-off     402be9b                   ``make signoff``
-                runs, section 2)
-flat run        flat timing after the route closure and the     402be9b                   ``make flat-timing``
-                hold ECO (Flat timing runs, section 5)
-scan shift run  scan shift of the 39 chains, not recorded       the routed top before     ``make scan-sim``
-                                                                402be9b
-reset check     netlist and RTL runs (Scan shift and reset      not stated in the record  ``make reset-xcheck``
-                runs, section 3.2)
-present set     the hand-off files now in build/handoff/, with  the top before 402be9b    ``make handoff``
-                the abstract of the top
-==============  ==============================================  ========================  =====================
+==============  ==============================================  =============================  ===========================
+run             record                                          commit                         target
+==============  ==============================================  =============================  ===========================
+top layout      the routed top after its hold ECO (Flat timing  release run, ``make signoff``  ``make top``
+                runs, section 6), with its floorplan, stitch    at commit cfdbd06
+                and grid reports
+slice layout    the routed slice, the same layout as at commit  release run, ``make signoff``  ``make slice``
+                402be9b (Slice routing runs, section 2)         at commit cfdbd06
+slice sign-off  the whole sign-off run of the slice (Sign-off   release run, ``make signoff``  ``make signoff``
+                runs, section 1)                                at commit cfdbd06
+top sign-off    the whole sign-off run of the top (Sign-off     release run, ``make signoff``  ``make signoff``
+                runs, section 1)                                at commit cfdbd06
+flat run        flat timing after the ECO against both          release run, ``make signoff``  ``make flat-timing``
+                analyses (Flat timing runs, section 6)          at commit cfdbd06
+hold gap        hold of the flow against sign-off at FF         release run, ``make signoff``  ``make hold-gap-top``
+                (Sign-off runs, section 2), with the breakdown  at commit cfdbd06
+                by the flow's slack run again on the same
+                files at commit b5e46ab
+scan shift run  scan shift of the 39 chains of the top and the  release run, ``make signoff``  ``make scan-sim``
+                4 of the slice (Sign-off runs, section 1)       at commit cfdbd06
+reset check     RTL and netlist runs (Sign-off runs, section    release run, ``make signoff``  ``make reset-xcheck``
+                1), and the routed top (Scan shift and reset    at commit cfdbd06; routed
+                runs, section 6)                                top at a48b251
+hand-off set    the set built after the release run, in its     cfdbd06, after the release     ``make handoff``
+                build folder (Hand-off runs, section 5)         run
+slice DRC draw  a second draw of the slice windows with         before the release run         ``make drc-seed-irf_slice``
+                ``--seed 2`` on the same layout (Sign-off
+                runs, section 4.1)
+==============  ==============================================  =============================  ===========================
