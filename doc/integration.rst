@@ -536,13 +536,12 @@ skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``  
 ``scan_en`` switching    not checked  The change of ``scan_en`` between shift     top layout
                                       and capture is timed by the flow alone.
 DRC                      partial      The deck ran on 177 of the 882 windows of   top sign-off,
-                                      the top in one draw. It ran on 36 of the    slice sign-off,
-                                      90 windows of the slice, and another draw   slice DRC draw
-                                      passed on the same layout. The 313,829
-                                      markers of the top and 17,348 of the slice
-                                      lie in rules that stock blocks break too,
-                                      and are not judged. Second draw of the
-                                      top: see the Sign-off runs, section 3.
+                                      the top and on 36 of the 90 windows of the  slice sign-off,
+                                      slice in each draw, and a second draw       DRC draws
+                                      (``--seed 2``) passed at both levels. The
+                                      313,829 markers of the top and 17,348 of
+                                      the slice lie in rules that stock blocks
+                                      break too, and are not judged.
 LVS                      partial      The kit has no LVS deck. Metal and vias     top sign-off,
                                       were traced to the cell pins, and the       slice sign-off
                                       slices were not traced inside at the top.
@@ -591,10 +590,10 @@ scan shift run  scan shift of the 39 chains of the top and the  release run, ``m
                 4 of the slice (Sign-off runs, section 1)       at commit cfdbd06
 reset check     RTL and netlist runs (Sign-off runs, section    release run, ``make signoff``  ``make reset-xcheck``
                 1), and the routed top (Scan shift and reset    at commit cfdbd06; routed
-                runs, section 6)                                top at a48b251
+                runs, section 6)                                top at 7ae2ea3
 hand-off set    the set built after the release run, in its     cfdbd06, after the release     ``make handoff``
                 build folder (Hand-off runs, section 5)         run
-slice DRC draw  a second draw of the slice windows with         before the release run         ``make drc-seed-irf_slice``
-                ``--seed 2`` on the same layout (Sign-off
-                runs, section 4.1)
+DRC draws       second draws of the windows with ``--seed 2``   release run, ``make signoff``  ``make drc-seed-irf_top``,
+                on the release layouts (Sign-off runs,          at commit cfdbd06              ``drc-seed-irf_slice``
+                section 3)
 ==============  ==============================================  =============================  ===========================

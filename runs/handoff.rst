@@ -159,6 +159,31 @@ maps of the release run. Its input check found every file present and
 newer than the level's database. The flat timing summary in the set reads
 FLAT TIMING PASS (setup +118.1 ps at SS, hold +2.4 ps at FF).
 
+5.1 Timing summaries in the set
+-------------------------------
+
+The set carries sign-off's setup and hold reports of both modes at SS and
+FF for each level, and the flat run's reports. The worst slacks of the
+release run's whole sign-off of each level are listed below, in ps as
+setup / hold, from each run's report.json.
+
+=============  =====  ================  ================  ================
+level          mode   SS                TT                FF
+=============  =====  ================  ================  ================
+``irf_slice``  func   +126.0 / +48.2    +196.6 / +26.6    +235.6 / +12.0
+``irf_slice``  shift  +7243.8 / +48.2   +7322.6 / +26.6   +7367.4 / +12.0
+``irf_top``    func   +100.6 / +29.4    +273.4 / +15.8    +346.6 / +6.1
+``irf_top``    shift  +7318.2 / +29.4   +7530.2 / +15.8   +7649.8 / +6.1
+=============  =====  ================  ================  ================
+
+The flat run's summary in the set gives setup +118.1 ps at SS and hold
++2.4 ps at FF in both modes (Flat timing runs, section 6). The top's
+``timing/func_FF_hold.rpt`` lists five paths of each clock group. The
+worst of the ``clk`` group has +6.1 ps, and the worst of the ``axi_clk``
+group +6.9 ps, from ``s_axi_wdata[15]`` into
+``u_axi_regs.inj_mask_request[7]`` behind the ``axi_clk`` root delay
+chain of 13 cells.
+
 6 Not checked
 =============
 

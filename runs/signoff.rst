@@ -6,8 +6,140 @@
 Sign-off runs
 =========================
 
-1 Slice
-=======
+1 Release run
+=============
+
+``make signoff`` ran on a fresh clone of commit cfdbd06 with an empty
+build folder, in 4,970 s (83 minutes) with eight cores for each layout
+stage and each sign-off run. It built both levels from the RTL to GDS, ran
+the whole sign-off of each level, and then the project's own checks. Every
+step passed. Its summary is quoted below.
+
+::
+
+   signoff-build-slice      pass        122 s
+   signoff-build-top        pass        829 s
+   signoff-run-slice        pass       2022 s
+   signoff-run-top          pass       1849 s
+   floorplan-slice-final    pass          1 s
+   floorplan-top-final      pass          1 s
+   cell-count               pass          1 s
+   cell-account-top         pass         13 s
+   flat-timing              pass        113 s
+   hold-gap-top             pass          9 s
+   scan-sim                 pass          7 s
+   reset-xcheck             pass          1 s
+   ir-maps                  pass          2 s
+   total                               4970 s
+   0 failed
+
+The verdicts of the two whole sign-off runs are quoted below. The lock
+check had nothing to compare in the clone, because no locked copy stands
+beside it; ``signoff lock`` in the working tree of the same commit gives
+LOCK PASS. The goals, which include the frozen outlines, are judged from
+the limits files committed under signoff/.
+
+::
+
+   SIGNOFF PASS irf_slice: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The main figures of both runs are listed below, from each run's
+report.json and runs/signoff.csv.
+
+==============================  =====================  =====================
+figure                          ``irf_slice``          ``irf_top``
+==============================  =====================  =====================
+die area, goal                  7,656.8 um2, <= 7,660  86,792.2 um2, <= 86,800
+placed cells                    26,014                 36,018 and 8 slices
+cell area, utilization          3,691.1 um2, 50.6%     4,700.1 um2, 76.8%
+setup at SS                     +126.0 ps              +100.6 ps
+hold at FF                      +12.0 ps               +6.1 ps
+static IR drop                  0.26%                  0.36%
+power                           8.1 mW                 80.2 mW with slices
+coverage, lines and branches    100%, 100%             100%, 100%
+mutants, all and control        30 of 30, 20 of 20     30 of 30, 18 of 20
+DRC, router violations          0, 0                   0, 0
+==============================  =====================  =====================
+
+The slice's layout is the same file as that of commit 402be9b, and so are
+the top's databases up to ``11_finish``. The top's ECO stage now repairs
+hold against the flat analysis too (Flat timing runs, section 6), which
+added 169 delay cells in place of 35. Hold at FF at the top rose from
++3.9 ps to +6.1 ps, and setup at SS is unchanged at +100.6 ps. The own
+checks gave the figures below.
+
+==============================  ============================================
+check                           result
+==============================  ============================================
+flat timing, func and shift     setup +118.1 ps at SS, hold +2.4 ps at FF;
+                                every slice port register within 62.5 ps
+floorplan and scan, both        9 and 16 targets held
+cells and SLVT                  244,130 placed, SLVT 0.0%, 4.9%, 0.7% in all
+scan shift                      4 slice chains and 39 top chains pass
+reset X check                   RTL and netlist, no unknown after its rule
+IR maps                         slice 0.26%, top 0.36% (VDD), 0.34% (VSS)
+==============================  ============================================
+
+2 Hold of the flow against sign-off
+===================================
+
+``make hold-gap-top`` times the routed top as its ECO stage does and
+compares each end's hold slack at FF with the top's whole sign-off run.
+The release run's summary, with the breakdown by the flow's slack that
+commit b5e46ab added and that was run again on the same files, is quoted
+below.
+
+::
+
+   ends under 30 ps at sign-off and timed by both: 4357
+   gap, flow minus sign-off, ps: min -5.9  median +0.5  max +7.7
+     flow slack under, ps   ends  largest gap
+                       10     43         +3.5
+                       15    433         +5.2
+                       20   1448         +5.2
+                       30   4109         +7.5
+   worst end at sign-off: u_bypass_ctrl.rd_addr[49]$_DFF_P_/D 6.1 ps (flow 9.5 ps)
+
+On the layout of commit 402be9b the same measure gave a largest gap of
+7.2 ps over 4,358 ends, which set the ECO's margin of 7.5 ps. On the
+release layout the largest gap is 7.7 ps, on an end with 33.6 ps of hold
+in the flow. Among the ends near the margin, under 15 ps in the flow, it
+is 5.2 ps, so the margin holds where it acts, and the least hold at
+sign-off is +6.1 ps. The larger gaps sit on long paths into
+``u_issue.issue_src``, where the derates of the two timers differ most.
+``make hold-gap-selftest`` shows that an unparsed slack and a missing
+sign-off table fail.
+
+3 DRC windows, second draw
+==========================
+
+On a die of this size the deck runs on a sample of windows. ``make
+drc-seed-irf_top`` ran it on another draw (``--seed 2``) of the release
+run's top, in the same build folder, and it passed. Both draws of the top
+are compared below.
+
+===========================  ==================  ==================
+figure                       whole run           ``--seed 2``
+===========================  ==================  ==================
+windows run                  177 of 882          177 of 882
+verdict of the drc check     PASS, 3 of 3 items  PASS, 3 of 3 items
+markers in unjudged rules    313,829             310,637
+===========================  ==================  ==================
+
+The unjudged markers lie in 16 rules that stock blocks break too, as the
+deck reports. Together the two draws covered at most 354 of the 882
+windows, so the rest of the die was not run.
+
+``make drc-seed-irf_slice`` ran the same second draw on the release run's
+slice and passed as well, on 36 of the slice's 90 windows, with 16,799
+markers in 10 unjudged rules against 17,348 in the whole run's draw.
+
+4 Earlier whole runs
+====================
+
+4.1 Slice
+---------
 
 The whole sign-off of ``irf_slice`` (``signoff run signoff/irf_slice.toml
 --record``) ran on the routed slice of the make flow and the RTL, model
@@ -59,8 +191,8 @@ the interface does. The model was corrected and the run above followed.
 The deck ran on 36 of the die's 90 windows, as it does for a die of this
 size, and another draw of windows (``--seed 2``) passed too.
 
-2 Top
-=====
+4.2 Top
+-------
 
 The whole sign-off of ``irf_top`` (``signoff run signoff/irf_top.toml
 --record``) ran on the routed and mended top of commit 402be9b, with the
