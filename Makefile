@@ -26,6 +26,14 @@ SLICE_SLOW_VIEW = $(SLICE_VIEWS)/irf_slice_SS.lib
 build/irf_slice%: VT_FLAVORS = R L
 build/irf_top%:   VT_FLAVORS = R L SL
 
+# Speed grade of the layout. Both levels are closed at 900 MHz, so that
+# one layout of each serves both grades, and signed off at 800 MHz and at
+# 900 MHz. The constraints read the period from CLK_PERIOD_PS, which is
+# set on each synthesis and layout command only: sign-off's 800 MHz runs
+# must not inherit it.
+FLOW_PERIOD_PS = 1111
+GRADE_ENV      = CLK_PERIOD_PS=$(FLOW_PERIOD_PS)
+
 # A trial entry count (ENTRIES=48) builds beside the main results.
 ENTRIES ?=
 TRIAL    = $(if $(ENTRIES),-entries$(ENTRIES))
@@ -51,11 +59,11 @@ FORCE:
 define synthesis
 build/$(1)$(TRIAL)/1_synth.hash: FORCE | kit
 	@mkdir -p $$(@D)
-	@$$(call stamp,$(2) tools/synth.tcl constraints/$(1)_func.sdc $$(LIB_SS) $$(wildcard $(4)),$$(SYNTH) $(ENTRIES))
+	@$$(call stamp,$(2) tools/synth.tcl constraints/$(1)_func.sdc $$(LIB_SS) $$(wildcard $(4)),$$(SYNTH) $(ENTRIES) $$(GRADE_ENV))
 
 build/$(1)$(TRIAL)/1_synth.v: build/$(1)$(TRIAL)/1_synth.hash
 	@mkdir -p $$(@D)/logs
-	DESIGN=$(1) RESULTS_DIR=$$(@D) RTL_FILES="$(2)" SDC_FILE=constraints/$(1)_func.sdc \
+	$$(GRADE_ENV) DESIGN=$(1) RESULTS_DIR=$$(@D) RTL_FILES="$(2)" SDC_FILE=constraints/$(1)_func.sdc \
 	BLACKBOXES="$(3)" MACRO_LIB_FILES="$(4)" IRF_ENTRIES="$(ENTRIES)" \
 	$$(SYNTH) tools/synth.tcl 2>&1 | tee $$(@D)/logs/1_synth.log
 endef
@@ -89,11 +97,11 @@ define layout_stage
 build/$(1)/$(3).hash: build/$(1)/$(2) FORCE | kit
 	@$$(call stamp,flow/$(1)/$(3).tcl $$(wildcard flow/common/*.tcl) $$(wildcard constraints/$(1)_*.sdc) \
 	  build/$(1)/$(2) $$(wildcard build/$(1)/1_synth.sdc) $$(if $$(filter irf_top,$(1)),$$(wildcard $(SLICE_VIEWS)/*)) \
-	  $$(if $$(filter 12_eco,$(3)),scripts/flat_timing.tcl),$$(PNR) $$(NUM_THREADS))
+	  $$(if $$(filter 12_eco,$(3)),scripts/flat_timing.tcl),$$(PNR) $$(NUM_THREADS) $$(GRADE_ENV))
 
 build/$(1)/$(3).odb: build/$(1)/$(3).hash
 	@mkdir -p build/$(1)/reports build/$(1)/logs
-	LEVEL=$(1) $$(PNR) flow/$(1)/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3).log
+	$$(GRADE_ENV) LEVEL=$(1) $$(PNR) flow/$(1)/$(3).tcl 2>&1 | tee build/$(1)/logs/$(3).log
 endef
 
 $(foreach level,irf_slice irf_top, \
@@ -127,11 +135,11 @@ $(SLICE_BACK_END): private NUM_THREADS = 8
 # views of the routed slice, written by 12_views from final.odb.
 build/irf_slice/12_views.hash: build/irf_slice/11_finish.odb FORCE | kit
 	@$(call stamp,flow/irf_slice/12_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_slice_func.sdc \
-	  build/irf_slice/final.odb,$(PNR) $(NUM_THREADS))
+	  build/irf_slice/final.odb,$(PNR) $(NUM_THREADS) $(GRADE_ENV))
 
 $(SLICE_SLOW_VIEW): build/irf_slice/12_views.hash
 	@mkdir -p build/irf_slice/logs
-	LEVEL=irf_slice $(PNR) flow/irf_slice/12_views.tcl 2>&1 | tee build/irf_slice/logs/12_views.log
+	$(GRADE_ENV) LEVEL=irf_slice $(PNR) flow/irf_slice/12_views.tcl 2>&1 | tee build/irf_slice/logs/12_views.log
 
 build/irf_top/2_floorplan.hash: $(SLICE_SLOW_VIEW)
 

@@ -5,10 +5,32 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The core clock period in ps: 1250 (800 MHz, the default) or 1111
+# (900 MHz). The 900 MHz sign-off configurations and the flow set it as
+# CLK_PERIOD_PS. The budgets that follow from a top port are its share
+# of the period plus the top's port buffer and wire. The broadcast and
+# the way to the error log come from wires and logic, so their split
+# between the levels is set for each grade in the specification's
+# section on speed grades.
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1250}]
+if {$period == 1250} {
+  set broadcast_in 480
+  set par_err_out  850
+} elseif {$period == 1111} {
+  set broadcast_in 480
+  set par_err_out  780
+} else {
+  error "CLK_PERIOD_PS is $period: the grades are 1250 and 1111 ps"
+}
+
+# ----------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------
 
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -44,12 +66,12 @@ set outside [at_mean_arrival clk]
 
 # The top's 560 ps at its pins, plus about 40 ps for its port buffer and
 # the short wire in the south strip.
-set_input_delay {*}$outside -max 600 [get_ports res_data*]
+set_input_delay {*}$outside -max [expr {0.448 * $period + 40}] [get_ports res_data*]
 set_input_delay {*}$outside -min 0   [get_ports res_data*]
 
 # The top's 500 ps at its pins, plus about 45 ps for its port buffer and
 # the short wire in the south strip.
-set_output_delay {*}$outside -max 545 [get_ports opd_data*]
+set_output_delay {*}$outside -max [expr {0.400 * $period + 45}] [get_ports opd_data*]
 set_output_delay {*}$outside -min 0   [get_ports opd_data*]
 
 # ----------------------------------------------------------------------
@@ -59,12 +81,12 @@ set_output_delay {*}$outside -min 0   [get_ports opd_data*]
 # Each signal leaves a top register (about 60 ps from clock to output at
 # SS) and crosses about 420 ps of wire and buffers to the slice.
 set broadcast [get_ports {rd_addr* byp_sel* chk_en* wr_addr* wr_en* par_inj*}]
-set_input_delay {*}$outside -max 480 $broadcast
+set_input_delay {*}$outside -max $broadcast_in $broadcast
 set_input_delay {*}$outside -min 0   $broadcast
 
 # The way back to the error log is the same 420 ps of wire and buffers,
 # and the log's own logic and setup take about 430 ps more.
-set_output_delay {*}$outside -max 850 [get_ports par_err*]
+set_output_delay {*}$outside -max $par_err_out [get_ports par_err*]
 set_output_delay {*}$outside -min 0   [get_ports par_err*]
 
 # ----------------------------------------------------------------------

@@ -5,6 +5,28 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The functional clk period in ps of the grade, as in the func mode: 1250 (800 MHz, the default) or 1111
+# (900 MHz). The 900 MHz sign-off configurations and the flow set it as
+# CLK_PERIOD_PS. The budgets that follow from a top port are its share
+# of the period plus the top's port buffer and wire. The broadcast and
+# the way to the error log come from wires and logic, so their split
+# between the levels is set for each grade in the specification's
+# section on speed grades.
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1250}]
+if {$period == 1250} {
+  set broadcast_in 480
+  set par_err_out  850
+} elseif {$period == 1111} {
+  set broadcast_in 480
+  set par_err_out  780
+} else {
+  error "CLK_PERIOD_PS is $period: the grades are 1250 and 1111 ps"
+}
+
+# ----------------------------------------------------------------------
 # Tester clock
 # ----------------------------------------------------------------------
 
@@ -53,13 +75,13 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # These keep their functional budgets, so that no path is left untimed
 # while the tester holds them.
-set_input_delay  {*}$outside -max 600 [get_ports res_data*]
+set_input_delay  {*}$outside -max [expr {0.448 * $period + 40}] [get_ports res_data*]
 set_input_delay  {*}$outside -min 0   [get_ports res_data*]
-set_output_delay {*}$outside -max 545 [get_ports opd_data*]
+set_output_delay {*}$outside -max [expr {0.400 * $period + 45}] [get_ports opd_data*]
 set_output_delay {*}$outside -min 0   [get_ports opd_data*]
 
 set broadcast [get_ports {rd_addr* byp_sel* chk_en* wr_addr* wr_en* par_inj*}]
-set_input_delay  {*}$outside -max 480 $broadcast
+set_input_delay  {*}$outside -max $broadcast_in $broadcast
 set_input_delay  {*}$outside -min 0   $broadcast
-set_output_delay {*}$outside -max 850 [get_ports par_err*]
+set_output_delay {*}$outside -max $par_err_out [get_ports par_err*]
 set_output_delay {*}$outside -min 0   [get_ports par_err*]

@@ -5,6 +5,17 @@
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# The functional clk period in ps of the grade, as in the func mode: the
+# functional ports keep their budgets of that grade in this mode.
+set period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1250}]
+if {$period ni {1250 1111}} {
+  error "CLK_PERIOD_PS is $period: the grades are 1250 and 1111 ps"
+}
+
+# ----------------------------------------------------------------------
 # Tester clock
 # ----------------------------------------------------------------------
 
@@ -61,22 +72,22 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # These keep their functional budgets, so that no path is left untimed
 # while the tester holds them.
 set group [get_ports {grp_valid grp_op_valid* grp_dst* grp_src*}]
-set_input_delay  {*}$outside -max 625 $group
+set_input_delay  {*}$outside -max [expr {0.500 * $period}] $group
 set_input_delay  {*}$outside -min 0   $group
-set_output_delay {*}$outside -max 690 [get_ports grp_stall]
+set_output_delay {*}$outside -max [expr {0.552 * $period}] [get_ports grp_stall]
 set_output_delay {*}$outside -min 0   [get_ports grp_stall]
 
-set_input_delay  {*}$outside -max 560 [get_ports res_data*]
+set_input_delay  {*}$outside -max [expr {0.448 * $period}] [get_ports res_data*]
 set_input_delay  {*}$outside -min 0   [get_ports res_data*]
-set_output_delay {*}$outside -max 500 [get_ports {opd_data* opd_valid*}]
+set_output_delay {*}$outside -max [expr {0.400 * $period}] [get_ports {opd_data* opd_valid*}]
 set_output_delay {*}$outside -min 0   [get_ports {opd_data* opd_valid*}]
 
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
                            s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set_input_delay  {*}$axi_outside -max 1000 $axi_inputs
+set_input_delay  {*}$axi_outside -max [expr {0.400 * 2 * $period}] $axi_inputs
 set_input_delay  {*}$axi_outside -min 0    $axi_inputs
 
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
                             s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
-set_output_delay {*}$axi_outside -max 1000 $axi_outputs
+set_output_delay {*}$axi_outside -max [expr {0.400 * 2 * $period}] $axi_outputs
 set_output_delay {*}$axi_outside -min 0    $axi_outputs

@@ -102,11 +102,11 @@ $(TOP_SLOW_VIEW) build/irf_top/13_views.hash: private NUM_THREADS = 8
 
 build/irf_top/13_views.hash: build/irf_top/12_eco.odb FORCE | kit
 	@$(call stamp,flow/irf_top/13_views.tcl $(wildcard flow/common/*.tcl) constraints/irf_top_func.sdc \
-	  build/irf_top/final.odb $(wildcard $(SLICE_VIEWS)/*.lib),$(PNR) $(NUM_THREADS))
+	  build/irf_top/final.odb $(wildcard $(SLICE_VIEWS)/*.lib),$(PNR) $(NUM_THREADS) $(GRADE_ENV))
 
 $(TOP_SLOW_VIEW): build/irf_top/13_views.hash
 	@mkdir -p build/irf_top/logs
-	LEVEL=irf_top $(PNR) flow/irf_top/13_views.tcl 2>&1 | tee build/irf_top/logs/13_views.log
+	$(GRADE_ENV) LEVEL=irf_top $(PNR) flow/irf_top/13_views.tcl 2>&1 | tee build/irf_top/logs/13_views.log
 
 .PHONY: views-top
 views-top: $(TOP_SLOW_VIEW)

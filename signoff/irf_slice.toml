@@ -1,19 +1,14 @@
 # ----------------------------------------------------------------------
-# irf_slice.toml: sign-off configuration of the byte slice
+# irf_slice.toml: sign-off configuration of the byte slice, 800 MHz
 # ----------------------------------------------------------------------
 
-include = "signoff/irf_slice.limits.toml"
-design  = "designs/irf_slice.json"
-
-[files]
-synth = "build/irf_slice/1_synth.v"
-def   = "build/irf_slice/final.def"
-gds   = "build/irf_slice/final.gds"
+include = ["signoff/irf_slice.limits.toml", "signoff/irf_slice.common.toml"]
 
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
+# Without CLK_PERIOD_PS the constraints give the 800 MHz grade.
 [[mode]]
 name = "func"
 sdc  = ["constraints/irf_slice_func.sdc"]
@@ -23,25 +18,11 @@ name = "shift"
 sdc  = ["constraints/irf_slice_shift.sdc"]
 
 # ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
 
 # Derived from the top's budgets: the top's port buffer and wire come off
 # its 560 ps and 500 ps, and the broadcast and the log path share the rest.
-[[timing.port]]
-name     = "*"
-driver   = "BUFx4_ASAP7_75t_R"
-load_ff  = 4
 
 # results from the top's port buffers
 [[timing.port]]
@@ -82,17 +63,3 @@ input_ns = [0.0, 0.480]
 [[timing.port]]
 name      = "par_err*"
 output_ns = [0.0, 0.850]
-
-# scan, functional mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.700]
-output_ns = [0.0, 0.700]
-
-# scan, shift mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.500]
-output_ns = [0.0, 2.500]

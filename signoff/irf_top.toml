@@ -1,18 +1,8 @@
 # ----------------------------------------------------------------------
-# irf_top.toml: sign-off configuration of the top level
+# irf_top.toml: sign-off configuration of the top level, 800 MHz
 # ----------------------------------------------------------------------
 
-include  = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml"]
-design   = "design.json"
-patience = 3
-
-# axi_clk is clk divided by two outside the block, rising edges aligned
-related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/irf_top/1_synth.v"
-def   = "build/irf_top/final.def"
-gds   = "build/irf_top/final.gds"
+include = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml"]
 
 # ----------------------------------------------------------------------
 # Hardened slice
@@ -29,6 +19,8 @@ report = "build/signoff/irf_slice/report.json"
 # Modes
 # ----------------------------------------------------------------------
 
+# Without CLK_PERIOD_PS the constraints give the 800 MHz grade.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/irf_top_func.sdc"]
@@ -38,47 +30,8 @@ name = "shift"
 sdc  = ["constraints/irf_top_shift.sdc"]
 
 # ----------------------------------------------------------------------
-# Resets
+# Functional ports in shift mode
 # ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["func"]
-reason = "asynchronous assertion, released through a two-flop synchronizer of each domain"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ----------------------------------------------------------------------
-# Port drivers, loads and scan budgets
-# ----------------------------------------------------------------------
-
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# scan, functional mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.250]
-output_ns = [0.0, 0.250]
-
-# scan, shift mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 2.000]
-output_ns = [0.0, 2.000]
 
 # functional ports in shift mode, as in func
 [[timing.port]]
@@ -102,12 +55,3 @@ name      = "s_axi_*"
 modes     = ["shift"]
 input_ns  = [0.0, 1.000]
 output_ns = [0.0, 1.000]
-
-# ----------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
-reason = "address bits 1 and 0 are ignored for word access, and no register field lies in these write data bits"
