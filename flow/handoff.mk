@@ -56,15 +56,18 @@ flat-timing-selftest: | kit
 # unparsed file fails its level, and the other level is drawn all the same.
 # The slice's whole run goes to the default folder, which the top's
 # configuration names for its levels check.
-SIGNOFF_SLICE_OUT = build/signoff/irf_slice
-SIGNOFF_TOP_OUT   = build/signoff/irf_top
-IR_MAPS           = build/ir_maps
+# The maps come from the 900 MHz runs, whose power virus draws the most.
+SIGNOFF_SLICE_OUT     = build/signoff/irf_slice
+SIGNOFF_TOP_OUT       = build/signoff/irf_top
+SIGNOFF_SLICE_900_OUT = build/signoff/irf_slice_900
+SIGNOFF_TOP_900_OUT   = build/signoff/irf_top_900
+IR_MAPS               = build/ir_maps
 
 .PHONY: ir-maps ir-maps-selftest
 ir-maps:
 	@status=0; \
-	$(PYTHON) scripts/ir_map.py irf_slice $(SIGNOFF_SLICE_OUT)/ir build/irf_slice/final.def $(IR_MAPS) || status=1; \
-	$(PYTHON) scripts/ir_map.py irf_top $(SIGNOFF_TOP_OUT)/ir build/irf_top/final.def $(IR_MAPS) || status=1; \
+	$(PYTHON) scripts/ir_map.py irf_slice $(SIGNOFF_SLICE_900_OUT)/ir build/irf_slice/final.def $(IR_MAPS) || status=1; \
+	$(PYTHON) scripts/ir_map.py irf_top $(SIGNOFF_TOP_900_OUT)/ir build/irf_top/final.def $(IR_MAPS) || status=1; \
 	exit $$status
 
 # A voltage file with a field that is not a number, and a folder without
@@ -116,34 +119,47 @@ views-top: $(TOP_SLOW_VIEW)
 # ----------------------------------------------------------------------
 
 # Each level's set holds its GDS, abstract, Liberty of three corners,
-# netlist, SPEF, routed database and a plain SDC of each mode and corner,
-# with sign-off's timing reports and IR maps, and the top's set holds the
-# flat timing reports too. ASAP7 has one set of extraction rules, so one
-# SPEF serves every corner. Sign-off, flat timing and the IR maps are not
-# run from here. make signoff leaves them, and the set fails without them.
+# netlist, SPEF, routed database and a plain SDC of each mode, corner and
+# grade, with sign-off's timing reports of both grades and IR maps, and
+# the top's set holds the flat timing reports too. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner. Sign-off, flat timing
+# and the IR maps are not run from here. make signoff leaves them, and the
+# set fails without them.
 HANDOFF         = build/handoff
 HANDOFF_WORK    = build/handoff_sdc
 HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_NAMES   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_GRADES  = 800 900
+HANDOFF_NAMES   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                    $(foreach grade,$(HANDOFF_GRADES),$(mode)_$(corner)_$(grade))))
 HANDOFF_LEVELS  = irf_slice irf_top
+
+# CLK_PERIOD_PS is set on the 900 MHz commands alone and removed from the
+# 800 MHz ones, so that no grade takes its period from the caller.
+handoff_env_800 = env -u CLK_PERIOD_PS
+handoff_env_900 = env CLK_PERIOD_PS=1111
 
 # what the SDC step of each level reads
 handoff_db_irf_slice = build/irf_slice/11_finish.odb
 handoff_db_irf_top   = build/irf_top/12_eco.odb $(SLICE_SLOW_VIEW)
 
-handoff_signoff_irf_slice = $(SIGNOFF_SLICE_OUT)
-handoff_signoff_irf_top   = $(SIGNOFF_TOP_OUT)
+# sign-off runs of each level and grade
+handoff_signoff_irf_slice_800 = $(SIGNOFF_SLICE_OUT)
+handoff_signoff_irf_slice_900 = $(SIGNOFF_SLICE_900_OUT)
+handoff_signoff_irf_top_800   = $(SIGNOFF_TOP_OUT)
+handoff_signoff_irf_top_900   = $(SIGNOFF_TOP_900_OUT)
 
 # ----------------------------------------------------------------------
 # Plain SDC and its check
 # ----------------------------------------------------------------------
 
-# The SDC of LEVEL_MODE_CORNER is written from the routed database with
-# the port budgets made plain numbers, and the check times it once more
-# against the port slacks of the project SDC. Either failing fails the set.
-handoff_step = HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(word 1,$(subst _, ,$(3))) \
-  HANDOFF_CORNER=$(word 2,$(subst _, ,$(3))) HANDOFF_DIR=$(HANDOFF_WORK) \
+# The SDC of LEVEL_MODE_CORNER_GRADE is written from the routed database
+# with the port budgets of that grade made plain numbers, and the check
+# times it once more against the port slacks of the project SDC. Either
+# failing fails the set.
+handoff_step = $(handoff_env_$(word 3,$(subst _, ,$(3)))) \
+  HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(word 1,$(subst _, ,$(3))) \
+  HANDOFF_CORNER=$(word 2,$(subst _, ,$(3))) HANDOFF_GRADE=$(word 3,$(subst _, ,$(3))) HANDOFF_DIR=$(HANDOFF_WORK) \
   $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
   { grep 'HANDOFF FAIL' $(HANDOFF_WORK)/$(2)_$(3).$(1).log || tail -20 $(HANDOFF_WORK)/$(2)_$(3).$(1).log; exit 1; }
 
@@ -180,8 +196,9 @@ handoff_built = build/$(1)/final.gds:$(1).gds build/$(1)/final.odb:$(1).odb \
   $(foreach name,$(HANDOFF_NAMES),$(HANDOFF_WORK)/$(1)_$(name).sdc:sdc/$(1)_$(name).sdc \
     $(HANDOFF_WORK)/$(1)_$(name).check:sdc/$(1)_$(name).check)
 
-handoff_reports = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach check,setup hold, \
-    $(handoff_signoff_$(1))/timing/$(mode)/$(corner)/$(check).rpt:timing/$(mode)_$(corner)_$(check).rpt))) \
+handoff_reports = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
+    $(foreach check,setup hold, \
+      $(handoff_signoff_$(1)_$(grade))/timing/$(mode)/$(corner)/$(check).rpt:timing/$(mode)_$(corner)_$(grade)_$(check).rpt)))) \
   $(foreach rail,VDD VSS,$(IR_MAPS)/$(1)_$(rail).png:ir/$(1)_$(rail).png) \
   $(if $(filter irf_top,$(1)),$(FLAT_DIR)/summary.rpt:timing/flat_summary.rpt \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).rpt:timing/flat_$(mode)_$(corner).rpt)))
@@ -219,49 +236,70 @@ handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(
 # Self-test of the SDC check
 # ----------------------------------------------------------------------
 
-# Three copies of the slice's func SS SDC, each of which must fail the
-# check: res_data 1 ps later, par_err without output delays, and a delay
-# on a port that does not exist.
+# Copies of the slice's func SS SDC, each of which must fail the check.
+# At 800 MHz: res_data 1 ps later, par_err without output delays, and a
+# delay on a port that does not exist. At 900 MHz: the res_data delay of
+# 800 MHz, and the whole 800 MHz file. A write of the 900 MHz grade
+# without its period must fail as well.
 HANDOFF_SELFTEST = build/handoff_selftest
 HANDOFF_CASE     = $(HANDOFF_WORK)/irf_slice_func_SS
 
-handoff_case = HANDOFF_STEP=check HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS \
+handoff_case = HANDOFF_STEP=check HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_GRADE=$(2) \
   HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SELFTEST)/$(1).sdc HANDOFF_REPORT=$(HANDOFF_SELFTEST)/$(1).check \
   $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
 handoff-selftest: | kit
-	@test -s $(HANDOFF_CASE).sdc -a -s $(HANDOFF_CASE).slack || \
-	 { echo "SELFTEST FAIL: no $(HANDOFF_CASE).sdc, run make handoff-sdc first"; exit 1; }
+	@for grade in $(HANDOFF_GRADES); do \
+	  test -s $(HANDOFF_CASE)_$$grade.sdc -a -s $(HANDOFF_CASE)_$$grade.slack || \
+	  { echo "SELFTEST FAIL: no $(HANDOFF_CASE)_$$grade.sdc, run make handoff-sdc first"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
-	awk -f tests/cases/handoff_late_res_data.awk $(HANDOFF_CASE).sdc > $(HANDOFF_SELFTEST)/budget.sdc
-	awk -f tests/cases/handoff_no_par_err.awk $(HANDOFF_CASE).sdc > $(HANDOFF_SELFTEST)/missing.sdc
-	cat $(HANDOFF_CASE).sdc tests/cases/handoff_unknown_port.sdc > $(HANDOFF_SELFTEST)/unknown.sdc
-	@! cmp -s $(HANDOFF_CASE).sdc $(HANDOFF_SELFTEST)/budget.sdc || { echo "SELFTEST FAIL: no budget was changed"; exit 1; }
-	@! cmp -s $(HANDOFF_CASE).sdc $(HANDOFF_SELFTEST)/missing.sdc || { echo "SELFTEST FAIL: no delay was removed"; exit 1; }
+	awk -f tests/cases/handoff_late_res_data.awk $(HANDOFF_CASE)_800.sdc > $(HANDOFF_SELFTEST)/budget.sdc
+	awk -f tests/cases/handoff_no_par_err.awk $(HANDOFF_CASE)_800.sdc > $(HANDOFF_SELFTEST)/missing.sdc
+	cat $(HANDOFF_CASE)_800.sdc tests/cases/handoff_unknown_port.sdc > $(HANDOFF_SELFTEST)/unknown.sdc
+	awk -f tests/cases/handoff_res_data_of.awk $(HANDOFF_CASE)_800.sdc $(HANDOFF_CASE)_900.sdc > $(HANDOFF_SELFTEST)/mixed.sdc
+	cp $(HANDOFF_CASE)_800.sdc $(HANDOFF_SELFTEST)/grade.sdc
+	@! cmp -s $(HANDOFF_CASE)_800.sdc $(HANDOFF_SELFTEST)/budget.sdc || { echo "SELFTEST FAIL: no budget was changed"; exit 1; }
+	@! cmp -s $(HANDOFF_CASE)_800.sdc $(HANDOFF_SELFTEST)/missing.sdc || { echo "SELFTEST FAIL: no delay was removed"; exit 1; }
+	@! cmp -s $(HANDOFF_CASE)_900.sdc $(HANDOFF_SELFTEST)/mixed.sdc || { echo "SELFTEST FAIL: no 900 MHz delay was replaced"; exit 1; }
 	@status=0; \
-	for case in budget:'res_data\[[0-9]*\] setup slack' missing:'par_err\[[0-9]*\] has a setup slack with one SDC alone' \
-	            unknown:'warning: .*no_such_port'; do \
-	  name=$${case%%:*}; \
-	  if $(call handoff_case,$$name); then \
+	for case in budget:800:'res_data\[[0-9]*\] setup slack' \
+	            missing:800:'par_err\[[0-9]*\] has a setup slack with one SDC alone' \
+	            unknown:800:'warning: .*no_such_port' \
+	            mixed:900:'res_data\[[0-9]*\] setup slack' \
+	            grade:900:'the header gives the 800 MHz grade'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; grade=$${rest%%:*}; \
+	  if $(call handoff_case,$$name,$$grade); then \
 	    echo "SELFTEST FAIL: the $$name case passed the check"; status=1; \
-	  elif grep -q "HANDOFF FAIL: irf_slice_func_SS: $${case#*:}" $(HANDOFF_SELFTEST)/$$name.log; then \
+	  elif grep -q "HANDOFF FAIL: irf_slice_func_SS_$$grade: $${rest#*:}" $(HANDOFF_SELFTEST)/$$name.log; then \
 	    grep -m 1 'HANDOFF FAIL' $(HANDOFF_SELFTEST)/$$name.log; \
 	  else \
 	    echo "SELFTEST FAIL: the $$name case failed, but not as it must"; tail -5 $(HANDOFF_SELFTEST)/$$name.log; status=1; \
 	  fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "selftest: the changed budget, the missing delays and the unknown port fail as they must"
+	if env -u CLK_PERIOD_PS HANDOFF_STEP=write HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	    HANDOFF_GRADE=900 HANDOFF_DIR=$(HANDOFF_SELFTEST) $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST)/period.log 2>&1; then \
+	  echo "SELFTEST FAIL: the 900 MHz write passed without its period"; status=1; \
+	elif grep -q 'HANDOFF FAIL: the 900 MHz grade needs a period of 1111 ps' $(HANDOFF_SELFTEST)/period.log; then \
+	  grep -m 1 'HANDOFF FAIL' $(HANDOFF_SELFTEST)/period.log; \
+	else \
+	  echo "SELFTEST FAIL: the 900 MHz write failed, but not on its period"; tail -5 $(HANDOFF_SELFTEST)/period.log; status=1; \
+	fi; \
+	[ $$status -eq 0 ] && echo "selftest: the five bad SDC copies and the 900 MHz write without its period fail as they must"
 
 # ----------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------
 
 # Both levels are built to GDS, the slice first, and the run stops if
-# either build fails. Every check after that runs, so that one failure
-# does not hide another, and the target fails if any of them fails.
+# either build fails. Each level is then signed off at both grades, the
+# slice's run of a grade ahead of the top's, which names it. Every check
+# after the build runs, so that one failure does not hide another, and
+# the target fails if any of them fails.
 SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
-SIGNOFF_CHECKS = signoff-run-slice signoff-run-top floorplan-slice-final floorplan-top-final \
-                 cell-count cell-account-top flat-timing hold-gap-top scan-sim reset-xcheck ir-maps
+SIGNOFF_CHECKS = signoff-run-slice signoff-run-slice-900 signoff-run-top signoff-run-top-900 \
+                 floorplan-slice-final floorplan-top-final cell-count cell-account-top flat-timing \
+                 hold-gap-top scan-sim reset-xcheck ir-maps
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -271,18 +309,30 @@ DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff-build-slice: views-slice gds-slice
 signoff-build-top: gds-top
 
-# A full run ends in SIGNOFF PASS, and any other verdict fails.
+# A full run ends in SIGNOFF PASS, and any other verdict fails. The
+# default is a release run, whose figures must lie near the committed
+# record in runs/signoff.csv and which allows no open item. A recording
+# run (SIGNOFF_RUN=record) writes that record instead.
 SIGNOFF_JOBS = 8
-signoff_full = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --record --out $(2) 2>&1 | tee $(2).log && \
+SIGNOFF_RUN ?= release
+signoff_full = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --$(SIGNOFF_RUN) --out $(2) 2>&1 | tee $(2).log && \
   { tail -1 $(2).log | grep -q '^SIGNOFF PASS' || { echo "no SIGNOFF PASS verdict in $(2).log"; exit 1; }; }
 
 signoff-run-slice:
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_slice.toml,$(SIGNOFF_SLICE_OUT))
 
+signoff-run-slice-900:
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_slice_900.toml,$(SIGNOFF_SLICE_900_OUT))
+
 signoff-run-top:
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_top.toml,$(SIGNOFF_TOP_OUT))
+
+signoff-run-top-900:
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT))
 
 floorplan-slice-final:
 	FLOORPLAN_DB=build/irf_slice/final.odb FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \

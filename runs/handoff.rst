@@ -207,3 +207,88 @@ reference pins, and a bound with ``-ignore_clock_latency`` that names
 its end points or edges. None occurs in the present SDC files. Paths
 inside a level are compared only through the worst setup and hold slack
 of the design.
+
+7 Both speed grades
+===================
+
+The set carries the plain SDC of each level, mode and corner at both
+grades, named with the grade in MHz (``sdc/irf_slice_func_SS_800.sdc``
+beside ``sdc/irf_slice_func_SS_900.sdc``, and the same for each
+``.check``). The 800 MHz step runs with ``CLK_PERIOD_PS`` removed from
+its environment and the 900 MHz step with ``CLK_PERIOD_PS=1111`` on that
+command alone, and the write step fails if the variable does not give the
+period of its grade. The header of each file gives the grade and period,
+and lists every port budget of the project SDC at that grade, with its
+expression where it is a share of the period, for example
+``0.448 x 1111 + 40`` (537.728 ps) for ``res_data`` of the slice. The
+900 MHz port delays carry these budgets as the timer computes them,
+without rounding. The check also fails if the header names another grade
+than the one it is checked at.
+
+Sign-off's setup and hold reports are taken from both runs of each level,
+``build/signoff/LEVEL`` at 800 MHz and ``build/signoff/LEVEL_900`` at
+900 MHz, as ``timing/MODE_CORNER_GRADE_CHECK.rpt``. A missing or stale
+report of either grade fails the set as before. The set then holds 105
+files, 50 for the slice and 55 for the top, against 65 in section 5.
+
+7.1 Run on the release databases
+--------------------------------
+
+The write and check steps of all 24 SDC files ran on the release
+databases of section 3 with the graded constraints of commit 60e2dc0, on
+four cores, and took 3 min 24 s. All 24 passed. The 800 MHz files are
+identical to those of the release run outside their comments, and give
+the figures of section 3. The 900 MHz results are listed below, in ps,
+with the largest port difference of each grade.
+
+=============  =====  ======  =========  =========  =======  =======  ==========  ==========
+level          mode   corner  setup,     setup,     hold,    hold,    largest     largest
+                              project    plain      project  plain    diff. 900   diff. 800
+=============  =====  ======  =========  =========  =======  =======  ==========  ==========
+``irf_slice``  func   SS          29.05      29.04    52.67    52.67       0.004       0.004
+``irf_slice``  func   TT         116.10     116.10    28.59    28.59       0.003       0.003
+``irf_slice``  func   FF         164.31     164.32    14.37    14.37       0.004       0.004
+``irf_slice``  shift  SS        7217.14    7217.13    52.67    52.67       0.005       0.005
+``irf_slice``  shift  TT        7310.59    7310.59    28.59    28.59       0.004       0.004
+``irf_slice``  shift  FF        7350.76    7350.76    14.37    14.37       0.004       0.004
+``irf_top``    func   SS          20.64      20.64    44.72    44.72       0.004       0.004
+``irf_top``    func   TT         198.67     198.67    19.82    19.82       0.004       0.004
+``irf_top``    func   FF         280.28     280.28     7.63     7.63       0.005       0.005
+``irf_top``    shift  SS        7253.03    7253.02    44.72    44.72       0.005       0.006
+``irf_top``    shift  TT        7484.92    7484.92    19.82    19.82       0.006       0.006
+``irf_top``    shift  FF        7616.37    7616.37     7.63     7.63       0.005       0.005
+=============  =====  ======  =========  =========  =======  =======  ==========  ==========
+
+The worst port of the slice in func mode is a ``par_err`` output at every
+corner, and its setup slack falls by 69.0 ps, because the output budget
+falls by 70 ps against 139 ps of period. At the top at SS the worst port
+is ``res_data[448]``, whose slack falls by 76.7 ps (0.552 x 139 ps). The
+worst port in shift mode is a ``scan_out`` output on the 10,000 ps tester
+clock, which does not change with the grade.
+
+7.2 Self-test
+-------------
+
+``make handoff-selftest`` now checks the three copies of section 4 at
+800 MHz and two more at 900 MHz: the 900 MHz file with the ``res_data``
+delays of the 800 MHz file, and the 800 MHz file itself. A 900 MHz write
+without ``CLK_PERIOD_PS`` must fail as well. All six fail as they must::
+
+    HANDOFF FAIL: irf_slice_func_SS_900: res_data[0] setup slack 16.9033 ps
+      with the plain SDC, 79.1754 ps with the project's
+    HANDOFF FAIL: irf_slice_func_SS_900: the header gives the 800 MHz
+      grade (1250 ps), not 900 MHz (1111 ps)
+    HANDOFF FAIL: the 900 MHz grade needs a period of 1111 ps, but
+      CLK_PERIOD_PS is unset
+
+7.3 Not run
+-----------
+
+``make handoff`` itself was not run. Its layout prerequisites would be
+rebuilt, because the release databases were made with the constraint
+text before commit 60e2dc0, and the 900 MHz sign-off reports did not
+exist. The file list of 105 was read from the make variables, and the
+input check alone failed on the 32 missing sign-off reports of both
+grades, as it must. The 900 MHz figures above come from the release
+layouts, which were closed at 800 MHz, and not from a layout closed at
+900 MHz.

@@ -21,14 +21,27 @@ set step   [setting HANDOFF_STEP]
 set level  [setting HANDOFF_LEVEL]
 set mode   [setting HANDOFF_MODE]
 set corner [setting HANDOFF_CORNER]
+set grade  [setting HANDOFF_GRADE]
 set dir    [setting HANDOFF_DIR]
-set name   ${level}_${mode}_$corner
+set name   ${level}_${mode}_${corner}_$grade
 
 if {$step ni {write check}} {
   fail_now "unknown step $step"
 }
 if {$level ni {irf_slice irf_top} || $mode ni {func shift} || $corner ni {SS TT FF}} {
   fail_now "unknown level, mode or corner: $level $mode $corner"
+}
+
+# grade in MHz and its core clock period in ps
+set grade_periods {800 1250 900 1111}
+if {![dict exists $grade_periods $grade]} {
+  fail_now "unknown grade $grade"
+}
+set period [dict get $grade_periods $grade]
+
+# The project SDC takes the period from CLK_PERIOD_PS, 1250 ps when unset.
+if {$step eq "write" && [setting CLK_PERIOD_PS 1250] != $period} {
+  fail_now "the $grade MHz grade needs a period of $period ps, but CLK_PERIOD_PS is [setting CLK_PERIOD_PS unset]"
 }
 
 set database      [setting HANDOFF_DB build/$level/final.odb]
@@ -143,8 +156,15 @@ if {$step eq "check"} {
   set project [read $file]
   close $file
 
-  # A warning counts against the SDC unless the project SDC gives it too.
+  # The header must name the grade whose project slacks it is checked against.
   set failures {}
+  if {![regexp -line {^# (\d+) MHz grade, with a core clock period of (\d+) ps\.} $text -> header_grade header_period]} {
+    lappend failures "$test_sdc names no grade in its header"
+  } elseif {$header_grade != $grade || $header_period != $period} {
+    lappend failures "the header gives the $header_grade MHz grade ($header_period ps), not $grade MHz ($period ps)"
+  }
+
+  # A warning counts against the SDC unless the project SDC gives it too.
   foreach warning $warnings {
     if {$warning ni [dict get $project warnings]} {
       lappend failures "warning: $warning"
@@ -207,7 +227,7 @@ if {$step eq "check"} {
     largest port difference [format %.4f $largest] ps, [llength $warnings] warnings: $verdict"
 
   set report [open $report_file w]
-  puts $report "$test_sdc against $project_sdc, $mode mode at $corner"
+  puts $report "$test_sdc against $project_sdc, $mode mode at $corner, $grade MHz grade ($period ps)"
   puts $report $title
   foreach warning $warnings {
     puts $report "warning, given by the project SDC too: $warning"
@@ -501,6 +521,81 @@ proc port_list {names} {
 }
 
 # ---------------------------------------------------------------------
+# Budgets of the grade
+# ---------------------------------------------------------------------
+
+# The project SDC is run once more in a safe interpreter, with every
+# command stubbed but the port delays, which keep their values and the
+# text that gave them. A budget whose expression holds the period is a
+# share of it, and any other is fixed.
+set budget_parser [interp create -safe]
+$budget_parser eval {
+  set ::budgets {}
+  proc unknown {args} {}
+  proc get_ports {args} {
+    concat {*}[lsearch -all -inline -not -glob $args -*]
+  }
+  proc set_input_delay {args} {
+    lappend ::budgets [list set_input_delay $args [dict get [info frame -1] cmd]]
+  }
+  proc set_output_delay {args} {
+    lappend ::budgets [list set_output_delay $args [dict get [info frame -1] cmd]]
+  }
+}
+foreach variable {CLK_PERIOD_PS SIGNOFF_MODE} {
+  if {[info exists env($variable)]} {
+    $budget_parser eval [list set ::env($variable) $env($variable)]
+  }
+}
+set file [open $project_sdc]
+set text [read $file]
+close $file
+if {[catch {$budget_parser eval $text} message]} {
+  fail_now "$project_sdc: $message"
+}
+if {[$budget_parser eval {info exists period}] == 0 || [$budget_parser eval {set period}] != $period} {
+  fail_now "$project_sdc does not give the period of $period ps of the $grade MHz grade"
+}
+
+set budget_rows {}
+set min_budgets {}
+foreach entry [$budget_parser eval {set ::budgets}] {
+  lassign $entry command words source
+  set value ""
+  set ports {}
+  set sides {}
+  for {set i 0} {$i < [llength $words]} {incr i} {
+    set word [lindex $words $i]
+    if {$word in {-clock -reference_pin}} {
+      incr i
+    } elseif {$word in {-max -min}} {
+      lappend sides [string range $word 1 end]
+    } elseif {[string index $word 0] eq "-"} {
+      continue
+    } elseif {$value eq "" && [string is double -strict $word]} {
+      set value $word
+    } else {
+      lappend ports {*}$word
+    }
+  }
+  if {$value eq "" || ![llength $ports]} {
+    fail_now "$project_sdc: cannot read the budget of '$source'"
+  }
+  if {$sides eq "min"} {
+    lappend min_budgets $value
+    continue
+  }
+  set basis fixed
+  if {[regexp {\[expr \{([^\}]*\$period[^\}]*)\}\]} $source -> expression]} {
+    set basis [string map [list {$period} $period * x] $expression]
+  }
+  set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+  set side [expr {[llength $sides] == 1 ? "-$sides" : ""}]
+  lappend budget_rows [list [string trim "$direction $side"] [format %g $value] $basis $ports]
+}
+interp delete $budget_parser
+
+# ---------------------------------------------------------------------
 # Plain SDC
 # ---------------------------------------------------------------------
 
@@ -517,13 +612,48 @@ set rule "# [string repeat - 69]"
 
 set out [open $plain_sdc.part w]
 puts $out $rule
-puts $out "# $name.sdc: $level, $mode mode, plain port delays at $corner"
+puts $out "# $name.sdc: $level, $mode mode, $corner, $grade MHz, plain port delays"
 puts $out $rule
 puts $out ""
 puts $out "# Written from the routed database after the clock tree, in ps and fF."
 puts $out "# Every port delay counts from its clock's source edge and holds the"
 puts $out "# clock arrival at $corner, so this file serves $corner alone. Each other"
-puts $out "# corner has an SDC of its own. Clocks are propagated."
+puts $out "# corner and grade has an SDC of its own. Clocks are propagated."
+puts $out ""
+puts $out "# $grade MHz grade, with a core clock period of $period ps."
+if {$mode eq "shift"} {
+  puts $out "# In this mode clk is the tester clock, and the functional ports keep"
+  puts $out "# the budgets of the grade."
+}
+puts $out "# The port budgets of the project SDC at this grade are listed below,"
+puts $out "# before the clock arrival at the reference is added. A budget that is"
+puts $out "# a share of the period is given with its expression."
+set nonzero [lmap value $min_budgets {expr {$value == 0 ? [continue] : $value}}]
+if {![llength $nonzero]} {
+  puts $out "# Every -min budget is 0."
+} else {
+  puts $out "# The -min budgets other than 0 are [join [lsort -unique -real $nonzero] {, }] ps."
+}
+puts $out "#"
+set row_format "#   %-14s %10s  %-20s %s"
+puts $out [format $row_format delay budget rule ports]
+foreach row $budget_rows {
+  lassign $row delay value basis ports
+  set lines {}
+  set line ""
+  foreach port $ports {
+    if {$line ne "" && [string length "$line $port"] > 36} {
+      lappend lines $line
+      set line ""
+    }
+    set line [string trim "$line $port"]
+  }
+  lappend lines $line
+  puts $out [format $row_format $delay $value $basis [lindex $lines 0]]
+  foreach line [lrange $lines 1 end] {
+    puts $out [format $row_format "" "" "" $line]
+  }
+}
 
 dict for {section title} $titles {
   if {![dict exists $sections $section]} {

@@ -7,8 +7,9 @@ include tools/lec.mk
 SIGNOFF = signoff
 
 # Steps of make test, in order. The run stops at the first failure.
-TEST_STEPS = signoff-lock signoff-slice signoff-top test-entries ci-flow lec-slice \
-             early-slice early-top floorplan-slice floorplan-selftest
+TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 test-entries \
+             ci-flow lec-slice early-slice early-top early-slice-900 early-top-900 floorplan-slice \
+             floorplan-selftest
 
 .PHONY: test $(TEST_STEPS)
 
@@ -37,6 +38,20 @@ signoff-top:
 	$(call signoff_partial,signoff/irf_top.toml --only $(SIGNOFF_GROUPS) \
 	  --out build/signoff/ci-irf_top,build/signoff/ci-irf_top.log)
 
+# The 900 MHz grade shares the RTL, bench and mutants of the 800 MHz
+# runs above, so only its lock and design groups run here.
+SIGNOFF_GROUPS_900 = lock,design
+
+signoff-slice-900:
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice_900.toml --only $(SIGNOFF_GROUPS_900) \
+	  --out build/signoff/ci-irf_slice_900,build/signoff/ci-irf_slice_900.log)
+
+signoff-top-900:
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_900.toml --only $(SIGNOFF_GROUPS_900) \
+	  --out build/signoff/ci-irf_top_900,build/signoff/ci-irf_top_900.log)
+
 # ----------------------------------------------------------------------
 # Bench at each entry count
 # ----------------------------------------------------------------------
@@ -62,11 +77,21 @@ early-slice: build/irf_slice/6_stitch.odb
 	$(call signoff_partial,signoff/irf_slice.toml --early build/irf_slice/6_stitch.def \
 	  --out build/signoff/ci-irf_slice.early,build/signoff/ci-irf_slice.early.log)
 
+early-slice-900: build/irf_slice/6_stitch.odb
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice_900.toml --early build/irf_slice/6_stitch.def \
+	  --out build/signoff/ci-irf_slice_900.early,build/signoff/ci-irf_slice_900.early.log)
+
 # The top is only synthesized here, with the slice as a black box.
 early-top: build/irf_top/1_synth.v
 	@mkdir -p build/signoff
 	$(call signoff_partial,signoff/irf_top.toml --early build/irf_top/1_synth.v \
 	  --out build/signoff/ci-irf_top.early,build/signoff/ci-irf_top.early.log)
+
+early-top-900: build/irf_top/1_synth.v
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_900.toml --early build/irf_top/1_synth.v \
+	  --out build/signoff/ci-irf_top_900.early,build/signoff/ci-irf_top_900.early.log)
 
 floorplan-slice: build/irf_slice/6_stitch.odb
 	FLOORPLAN_DB=$< FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
