@@ -12,25 +12,54 @@
 FLAT_DIR    = build/flat_timing
 FLAT_TOP_DB = $(firstword $(wildcard build/irf_top/final.odb) build/irf_top/9_groute.odb)
 
+# Each grade is timed in a folder of its own, from one netlist and SPEF
+# of the top, since the parasitics do not depend on the grade. The
+# 800 MHz run has CLK_PERIOD_PS removed, so that a caller's setting
+# cannot reach it. Both grades run even when one fails. Their summaries
+# are then joined under FLAT_DIR, where the hand-off set takes them, and
+# so is each report that both grades finished.
+FLAT_GRADES  = 800 900
+flat_env_800 = env -u CLK_PERIOD_PS
+flat_env_900 = env CLK_PERIOD_PS=1111
+FLAT_REPORTS = func_SS func_FF shift_SS shift_FF
+
+FLAT_SHARED_TOP = FLAT_TOP_NETLIST=$(FLAT_DIR)/irf_top.v FLAT_TOP_SPEF=$(FLAT_DIR)/irf_top.spef
+
 .PHONY: flat-timing flat-timing-selftest
 flat-timing: | kit
-	FLAT_DIR=$(FLAT_DIR) FLAT_TOP_DB=$(FLAT_TOP_DB) $(PNR) scripts/flat_timing.tcl
+	FLAT_SESSION=top FLAT_DIR=$(FLAT_DIR) FLAT_TOP_DB=$(FLAT_TOP_DB) $(PNR) scripts/flat_timing.tcl
+	@status=0; \
+	$(foreach grade,$(FLAT_GRADES), \
+	echo "flat timing at $(grade) MHz"; \
+	$(flat_env_$(grade)) FLAT_DIR=$(FLAT_DIR)/$(grade) $(FLAT_SHARED_TOP) $(PNR) scripts/flat_timing.tcl || status=1;) \
+	for grade in $(FLAT_GRADES); do \
+	  echo "=== $$grade MHz ==="; cat $(FLAT_DIR)/$$grade/summary.rpt 2>/dev/null || echo "no summary"; echo; \
+	done > $(FLAT_DIR)/summary.rpt; \
+	for name in $(FLAT_REPORTS); do \
+	  ls $(foreach grade,$(FLAT_GRADES),$(FLAT_DIR)/$(grade)/$$name.result) > /dev/null 2>&1 && \
+	    cat $(foreach grade,$(FLAT_GRADES),$(FLAT_DIR)/$(grade)/$$name.rpt) > $(FLAT_DIR)/$$name.rpt; \
+	done; \
+	verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+	echo "FLAT TIMING $$verdict, grades $(FLAT_GRADES)" | tee -a $(FLAT_DIR)/summary.rpt; \
+	exit $$status
 
-# Two broken inputs, each of which must fail: the func SDC with clk at
-# 1,000 ps, and a slice SPEF read onto an instance that does not exist.
-# Both are timed in func at SS alone, from the top's netlist and
-# parasitics of the last flat-timing run.
+# Three broken inputs, each of which must fail: the func SDC with clk at
+# 1,000 ps, a slice SPEF read onto an instance that does not exist, and
+# the func SDC with the par_err paths cut, where the par_err row finds no
+# path. Each is timed in func at SS alone at 800 MHz, from the top's
+# netlist and parasitics of the last flat-timing run.
 FLAT_SELFTEST = build/flat_timing_selftest
 
-SELFTEST_TOP = FLAT_MODES=func FLAT_CORNERS=SS FLAT_TOP_NETLIST=$(FLAT_DIR)/irf_top.v \
-               FLAT_TOP_SPEF=$(FLAT_DIR)/irf_top.spef
+SELFTEST_TOP = env -u CLK_PERIOD_PS FLAT_MODES=func FLAT_CORNERS=SS $(FLAT_SHARED_TOP)
 
 flat-timing-selftest: | kit
 	@test -s $(FLAT_DIR)/irf_top.spef || { echo "SELFTEST FAIL: run make flat-timing first"; exit 1; }
 	@rm -rf $(FLAT_SELFTEST) && mkdir -p $(FLAT_SELFTEST)
-	sed 's/-name clk *-period 1250/-name clk -period 1000/' constraints/irf_top_func.sdc \
+	sed 's/-name clk *-period \$$period /-name clk -period 1000 /' constraints/irf_top_func.sdc \
 	  > $(FLAT_SELFTEST)/func_1000.sdc
-	@grep -q 'period 1000 ' $(FLAT_SELFTEST)/func_1000.sdc || { echo "SELFTEST FAIL: the period was not changed"; exit 1; }
+	@grep -q 'name clk -period 1000 ' $(FLAT_SELFTEST)/func_1000.sdc || { echo "SELFTEST FAIL: the period was not changed"; exit 1; }
+	{ cat constraints/irf_top_func.sdc; echo 'set_false_path -through [get_pins u_slice_*/par_err*]'; } \
+	  > $(FLAT_SELFTEST)/func_no_par_err.sdc
 	@if $(SELFTEST_TOP) FLAT_DIR=$(FLAT_SELFTEST)/period FLAT_SDC_FUNC=$(FLAT_SELFTEST)/func_1000.sdc \
 	    $(PNR) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/period.log 2>&1; then \
 	  echo "SELFTEST FAIL: flat timing passed with clk at 1,000 ps"; exit 1; \
@@ -44,9 +73,19 @@ flat-timing-selftest: | kit
 	fi
 	@grep -q 'FLAT FAIL: slice parasitics for u_slice_9' $(FLAT_SELFTEST)/path.log || \
 	 { echo "SELFTEST FAIL: the u_slice_9 run failed, but not on its SPEF path"; tail -20 $(FLAT_SELFTEST)/path.log; exit 1; }
+	@if $(SELFTEST_TOP) FLAT_DIR=$(FLAT_SELFTEST)/row FLAT_SDC_FUNC=$(FLAT_SELFTEST)/func_no_par_err.sdc \
+	    $(PNR) scripts/flat_timing.tcl > $(FLAT_SELFTEST)/row.log 2>&1; then \
+	  echo "SELFTEST FAIL: flat timing passed with no par_err path"; exit 1; \
+	fi
+	@sed -n '/^FLAT TIMING FAIL/,$$p' $(FLAT_SELFTEST)/row/summary.rpt > $(FLAT_SELFTEST)/row.failures
+	@grep -q '^func SS: par_err setup: no path' $(FLAT_SELFTEST)/row.failures && \
+	 ! grep -v -e '^FLAT TIMING FAIL' -e '^func SS: par_err ' $(FLAT_SELFTEST)/row.failures || \
+	 { echo "SELFTEST FAIL: the run without par_err paths failed, but not on the par_err row alone"; \
+	   cat $(FLAT_SELFTEST)/row.failures; exit 1; }
 	@grep -h -A3 'FLAT TIMING FAIL' $(FLAT_SELFTEST)/period/summary.rpt
 	@grep -h -m 2 'FLAT FAIL' $(FLAT_SELFTEST)/path.log
-	@echo "selftest: the tightened period and the unmatched SPEF path fail as they must"
+	@cat $(FLAT_SELFTEST)/row.failures
+	@echo "selftest: the tightened period, the unmatched SPEF path and the missing par_err path fail as they must"
 
 # ----------------------------------------------------------------------
 # IR drop maps

@@ -287,3 +287,113 @@ in the flat design, the slices' included, where sign-off picks it among
 the top's own registers, 13.5 ps later at FF. The ECO stage takes both
 into account, but sign-off never times the flat design. Both SPEF files
 are written without coupling capacitance, and the TT corner is not timed.
+
+8 Speed grades
+==============
+
+The flat run reads the grade as the constraints do, from
+``CLK_PERIOD_PS`` (1250 ps when unset, 1111 ps for 900 MHz).
+``make flat-timing`` writes the top's netlist and SPEF once into
+``build/flat_timing``, since the parasitics do not depend on the grade,
+and then times both grades from them: 800 MHz with ``CLK_PERIOD_PS``
+removed into ``build/flat_timing/800``, and 900 MHz with
+``CLK_PERIOD_PS=1111`` on that command alone into
+``build/flat_timing/900``. Both grades run even when one fails, and
+either failing fails the target. The two summaries are joined in
+``build/flat_timing/summary.rpt``, and each mode and corner report that
+both grades finished in ``build/flat_timing/MODE_CORNER.rpt``, so the
+hand-off set takes them from the same paths as before. The ECO stage
+still calls the script once, at the flow's grade. Its hold ends of
+``build/irf_top/11_finish.odb`` at FF, both modes at 900 MHz, were the
+same line for line with the script before and after this change.
+
+The port window is 5% of the ``clk`` period that the timer holds after
+the ``func`` SDC is read, which gives 62.5 ps at 800 MHz and 55.55 ps at
+900 MHz. A ``shift`` session takes the period of the ``func`` session of
+its run, because ``clk`` carries the tester clock there. Each summary
+gives the grade, the period and the window.
+
+Two end-to-end rows are timed in every mode and corner, for setup and
+hold, and each reports its worst slack and endpoint. A row fails on
+negative slack and on finding no path.
+
+==========  ===============================================================
+row         paths
+==========  ===============================================================
+par_err     from the ``u_parity.par_err`` flops of each slice through its
+            ``par_err`` pins to the registers and clock gates of
+            ``u_error_log``
+broadcast   from the top's registers through the slice pins ``rd_addr``,
+            ``byp_sel``, ``chk_en``, ``wr_addr``, ``wr_en`` and ``par_inj``
+            to the slices' registers
+==========  ===============================================================
+
+8.1 Results on the release layouts
+----------------------------------
+
+``make flat-timing`` on the release databases (``build/irf_top/final.odb``
+and the slice's views) passes at both grades and took 1 min 38 s at four
+threads. The slacks are listed below, in ps.
+
+======  ======  =========  ========  =========  ========
+mode    corner  setup 800  hold 800  setup 900  hold 900
+======  ======  =========  ========  =========  ========
+func    SS      +118.1     +28.9     +21.2      +28.9
+func    FF      +345.9     +2.4      +289.8     +2.4
+shift   SS      +7246.5    +28.9     +7246.5    +28.9
+shift   FF      +7614.7    +2.4      +7614.7    +2.4
+======  ======  =========  ========  =========  ========
+
+The setup of the end-to-end rows in ``func`` is listed below, in ps, with
+the worst endpoint, which is the same at both grades. In ``shift`` both
+rows have over 8,900 ps of setup.
+
+==========  ======  =========  =========  ====================================
+row         corner  setup 800  setup 900  endpoint
+==========  ======  =========  =========  ====================================
+par_err     SS      +235.9     +96.9      ``u_error_log.error_mask_q[2]``
+par_err     FF      +631.0     +492.0     ``u_error_log.error_total_q[2]``
+broadcast   SS      +160.2     +21.2      ``u_slice_0/u_bypass.select_q[94]``
+broadcast   FF      +621.2     +482.2     ``u_slice_0/u_read.rd_addr_q[83]``
+==========  ======  =========  =========  ====================================
+
+Their hold is the same at both grades and in both modes, as listed below
+in ps.
+
+==========  ======  ======  ====================================
+row         corner  hold    endpoint
+==========  ======  ======  ====================================
+par_err     SS      +139.4  ``u_error_log.error_mask_q[2]``
+par_err     FF      +56.9   ``u_error_log.error_mask_q[2]``
+broadcast   SS      +189.4  ``u_slice_6/u_bypass.select_q[97]``
+broadcast   FF      +71.8   ``u_slice_1/u_array.par_inj_q[5]``
+==========  ======  ======  ====================================
+
+At 900 MHz the worst setup path of the design is the broadcast row itself,
+from ``u_bypass_ctrl.byp_sel[94]`` into ``u_slice_0`` with +21.2 ps at SS,
+and ``res_data`` into the slices has +41.4 ps. Hold and the clock
+arrivals do not depend on the grade. The farthest slice port register is
+39.3 ps early at SS (``u_slice_0``), inside both windows.
+
+8.2 Self-test
+-------------
+
+``make flat-timing-selftest`` now edits the ``clk`` line that reads
+``-period $period`` and has a third bad input, the ``func`` SDC with
+``set_false_path -through`` the slices' ``par_err`` pins. Each case is
+timed in ``func`` at SS at 800 MHz, and each fails as it must. The third
+fails on the ``par_err`` row alone::
+
+    FLAT TIMING FAIL
+    func SS: setup slack -296.9 ps
+    func SS: par_err setup slack -14.1 ps at u_error_log.error_mask_q[2]$_SDFF_PP0_/D
+    func SS: broadcast setup slack -89.8 ps at u_slice_0/u_bypass.select_q[94]$_DFF_P_/D
+      FLAT FAIL: slice parasitics for u_slice_9: read_spef -path: no instance u_slice_9.
+    FLAT TIMING FAIL
+    func SS: par_err setup: no path is timed
+    func SS: par_err hold: no path is timed
+
+A run with ``CLK_PERIOD_PS=1000`` given to the 800 MHz command, which the
+constraints refuse, failed that grade, still passed 900 MHz and failed
+the target. The release layouts were closed with the older constraint
+text, and the TT corner is not timed at either grade.

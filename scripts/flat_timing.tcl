@@ -2,10 +2,6 @@
 # flat_timing.tcl: both levels timed flat, slice port clock arrivals
 # ---------------------------------------------------------------------
 
-# 5% of the functional clk period. It holds in shift mode too, because
-# the tree is the same there.
-set window 62.5
-
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -40,6 +36,11 @@ set sdc_files    [dict create \
 set session      [setting FLAT_SESSION driver]
 set modes        [setting FLAT_MODES {func shift}]
 set corners      [setting FLAT_CORNERS {SS FF}]
+set threads      [setting NUM_THREADS 4]
+
+# The constraints read the grade from CLK_PERIOD_PS and take 1250 ps
+# without it.
+set grade [expr {[info exists env(CLK_PERIOD_PS)] ? "CLK_PERIOD_PS=$env(CLK_PERIOD_PS)" : "CLK_PERIOD_PS unset"}]
 
 # ---------------------------------------------------------------------
 # Top netlist and parasitics from a database
@@ -52,6 +53,7 @@ if {$session eq "prepare"} {
   set env(CORNER) SS
   set env(VT_FLAVORS) {R L SL}
   set env(LIB_SS) [concat [setting SS_RVT_LIB_FILES] [setting SS_LVT_LIB_FILES] [setting SS_SLVT_LIB_FILES]]
+  set_thread_count $threads
   read_db $database
   source flow/common/platform.tcl
 
@@ -91,14 +93,16 @@ if {$session eq "prepare"} {
 # Driver: one session a mode and corner
 # ---------------------------------------------------------------------
 
-if {$session eq "driver"} {
+# The top session writes the top's netlist and SPEF alone, so that the
+# runs of both grades can share them.
+if {$session in {driver top}} {
   file mkdir $out_dir
-  foreach name [glob -nocomplain $out_dir/*.result $out_dir/*.rpt $out_dir/*.ends $out_dir/irf_top.origin] {
+  foreach name [glob -nocomplain $out_dir/*.result $out_dir/*.rpt $out_dir/*.ends $out_dir/*.log $out_dir/irf_top.origin] {
     file delete $name
   }
 
   set tool [info nameofexecutable]
-  if {![info exists env(FLAT_TOP_NETLIST)] || ![info exists env(FLAT_TOP_SPEF)]} {
+  if {$session eq "top" || ![info exists env(FLAT_TOP_NETLIST)] || ![info exists env(FLAT_TOP_SPEF)]} {
     set database [setting FLAT_TOP_DB]
     if {![file readable $database]} {
       fail_now "cannot read the top database $database"
@@ -115,7 +119,18 @@ if {$session eq "driver"} {
     set faults [regexp -all -line {RCX-05\d\d\]} [exec cat $out_dir/prepare.log]]
     if {$faults} {
       append origin ", which warned on $faults nets (shorts or opens, see $out_dir/prepare.log)"
+      set note [open $out_dir/irf_top.origin w]
+      puts $note $origin
+      close $note
     }
+    if {$session eq "top"} {
+      puts "top netlist $top_netlist and parasitics $top_spef, $origin"
+      exit 0
+    }
+  } elseif {[file readable [file rootname $top_spef].origin]} {
+    set note [open [file rootname $top_spef].origin]
+    set origin "[string trim [read $note]], read from $top_spef"
+    close $note
   } else {
     set origin "read from $top_spef"
   }
@@ -129,6 +144,11 @@ if {$session eq "driver"} {
   if {[llength $missing]} {
     fail_now "cannot read [join $missing {, }]"
   }
+
+  # The port window of shift is that of the func clk, so func goes first
+  # and hands its period on.
+  set modes [concat [lsearch -all -inline -exact $modes func] [lsearch -all -inline -exact -not $modes func]]
+  unset -nocomplain env(FLAT_FUNC_PERIOD)
 
   set failures {}
   set results {}
@@ -150,6 +170,9 @@ if {$session eq "driver"} {
       set file [open $result]
       dict set results $mode $corner [read $file]
       close $file
+      if {$mode eq "func"} {
+        set env(FLAT_FUNC_PERIOD) [dict get $results $mode $corner period]
+      }
       foreach failure [dict get $results $mode $corner failures] {
         lappend failures "$mode $corner: $failure"
       }
@@ -162,6 +185,14 @@ if {$session eq "driver"} {
 
   set summary [open $out_dir/summary.rpt w]
   set lines {}
+  lappend lines "grade: $grade"
+  if {[dict exists $results func]} {
+    set first [lindex [dict values [dict get $results func]] 0]
+    lappend lines [format "func clk period as timed %.1f ps, slice port window +-%.2f ps (5%%) about the top clk mean" \
+      [dict get $first period] [dict get $first window]]
+  } else {
+    lappend lines "func clk period not timed, so no slice port window"
+  }
   lappend lines "top parasitics: $origin"
   lappend lines "slice parasitics: $slice_spef, one copy for each slice instance"
   lappend lines ""
@@ -174,7 +205,7 @@ if {$session eq "driver"} {
   }
   lappend lines ""
   lappend lines "clk arrival, ps, midway between early and late. Offset is that of the farthest register"
-  lappend lines "from the top clk mean, and the window is +-$window ps about that mean."
+  lappend lines "from the top clk mean."
   lappend lines [format "%-6s %-4s %-20s %6s %8s %8s %8s %9s %8s" mode corner group registers \
     min mean max "offset" outside]
   dict for {mode by_corner} $results {
@@ -200,6 +231,20 @@ if {$session eq "driver"} {
     }
   }
   lappend lines ""
+  lappend lines "end-to-end rows, worst slack in ps and its endpoint"
+  lappend lines [format "%-6s %-6s %-10s %-6s %9s  %s" mode corner row check slack endpoint]
+  dict for {mode by_corner} $results {
+    dict for {corner result} $by_corner {
+      dict for {row checks} [dict get $result rows] {
+        dict for {check worst} $checks {
+          lassign $worst slack start end
+          set slack [expr {$slack eq "none" ? "none" : [format %.1f $slack]}]
+          lappend lines [format "%-6s %-6s %-10s %-6s %9s  %s" $mode $corner $row $check $slack $end]
+        }
+      }
+    }
+  }
+  lappend lines ""
   if {[llength $failures]} {
     lappend lines "FLAT TIMING FAIL"
     lappend lines {*}$failures
@@ -222,6 +267,7 @@ if {$mode ni $modes || $corner ni $corners} {
 }
 set failures {}
 set report [open $out_dir/${mode}_$corner.rpt w]
+set_thread_count $threads
 
 foreach vt {RVT LVT SLVT} {
   foreach lib [setting ${corner}_${vt}_LIB_FILES] {
@@ -320,12 +366,32 @@ foreach line [split $text "\n"] {
 }
 set_propagated_clock [all_clocks]
 
+# The port window is 5% of the func clk period as the timer has it. A
+# shift session takes that period from the func session of its run, and
+# without one it still lists its hold ends, but fails.
 set clk [get_clocks clk]
+set period [get_property $clk period]
+if {$mode eq "func"} {
+  set func_period $period
+} elseif {[info exists env(FLAT_FUNC_PERIOD)]} {
+  set func_period $env(FLAT_FUNC_PERIOD)
+} else {
+  set func_period ""
+  lappend failures "no port window: $mode takes it from the func clk period, and func gave none"
+}
+set window [expr {$func_period eq "" ? "" : 0.05 * $func_period}]
+
 puts $report "flat timing of irf_top, $mode mode, $corner"
+puts $report "grade:  $grade"
 puts $report "top:    $top_netlist, $top_spef"
 puts $report "slices: $slice_netlist, $slice_spef on [join $slices {, }]"
 puts $report "SDC:    [dict get $sdc_files $mode]"
-puts $report [format "clk period %.1f ps" [get_property $clk period]]
+if {$window eq ""} {
+  puts $report [format "clk period %.1f ps, no port window" $period]
+} else {
+  puts $report [format "clk period %.1f ps, port window +-%.2f ps (5%% of the func clk period %.1f ps)" \
+    $period $window $func_period]
+}
 puts $report ""
 
 # ---------------------------------------------------------------------
@@ -342,6 +408,15 @@ foreach {name value} [list setup $setup hold $hold] {
   } elseif {$value < 0} {
     lappend failures [format "%s slack %.1f ps" $name $value]
   }
+}
+
+proc in_slice {name} {
+  foreach inst $::slices {
+    if {[string first $inst/ $name] == 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc worst_of {kind args} {
@@ -370,6 +445,84 @@ puts $report [format "%-22s %9.1f %9.1f" "total negative slack" $setup_tns $hold
 puts $report ""
 
 # ---------------------------------------------------------------------
+# End-to-end rows
+# ---------------------------------------------------------------------
+
+# par_err runs from the slices' parity flops through their par_err pins
+# to the top's error log, its clock gate included. The broadcast runs
+# from the top's registers through the select and write pins of every
+# slice to the slices' registers. A row without a path fails, since an
+# exception or a renamed register would otherwise hide it.
+set top_registers   {}
+set slice_registers {}
+set log_registers   {}
+set parity_flops    {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [get_full_name $cell]
+  if {[in_slice $name]} {
+    lappend slice_registers $cell
+    if {[string match */u_parity.par_err* $name]} {
+      lappend parity_flops $cell
+    }
+  } else {
+    lappend top_registers $cell
+    if {[string match u_error_log.* $name]} {
+      lappend log_registers $cell
+    }
+  }
+}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" u_error_log.*] {
+  lappend log_registers $cell
+}
+set slice_pins {}
+foreach port {rd_addr byp_sel chk_en wr_addr wr_en par_inj} {
+  lappend slice_pins {*}[get_pins [lmap inst $slices {string cat $inst / $port *}]]
+}
+set error_pins [get_pins -quiet [lmap inst $slices {string cat $inst /par_err*}]]
+set rows [list \
+  par_err   [list -from $parity_flops -through $error_pins -to $log_registers] \
+  broadcast [list -from $top_registers -through $slice_pins -to $slice_registers]]
+
+proc worst_path {kind args} {
+  set path [lindex [find_timing_paths {*}$args -path_delay $kind -sort_by_slack] 0]
+  if {$path eq ""} {
+    return {none {} {}}
+  }
+  list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+
+set row_results {}
+puts $report "end-to-end rows, worst slack in ps"
+foreach {row selection} $rows {
+  set empty [lmap {option objects} $selection {expr {[llength $objects] ? [continue] : $option}}]
+  foreach {check kind} {setup max hold min} {
+    if {[llength $empty]} {
+      set worst {none {} {}}
+    } else {
+      set worst [worst_path $kind {*}$selection]
+    }
+    lassign $worst slack start end
+    dict set row_results $row $check $worst
+    if {$slack eq "none" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+      if {[llength $empty]} {
+        lappend failures "$row $check: no path is timed, nothing found for [join $empty {, }]"
+      } else {
+        lappend failures "$row $check: no path is timed"
+      }
+      puts $report [format "  %-10s %-6s %9s" $row $check none]
+      continue
+    }
+    if {$slack < 0} {
+      lappend failures [format "%s %s slack %.1f ps at %s" $row $check $slack $end]
+    }
+    puts $report [format "  %-10s %-6s %9.1f  %s" $row $check $slack $start]
+    puts $report [format "  %-10s %-6s %9s  to %s" "" "" "" $end]
+  }
+}
+puts $report ""
+
+# ---------------------------------------------------------------------
 # Clock arrivals
 # ---------------------------------------------------------------------
 
@@ -392,15 +545,6 @@ foreach cell [all_registers -edge_triggered -cells] {
   if {![string match ICG* [get_property $cell ref_name]]} {
     dict set registers [get_full_name $cell] 1
   }
-}
-
-proc in_slice {name} {
-  foreach inst $::slices {
-    if {[string first $inst/ $name] == 0} {
-      return 1
-    }
-  }
-  return 0
 }
 
 set top_arrivals {}
@@ -500,7 +644,7 @@ foreach inst $slices {
     set time [arrival [get_pins $cell/CLK]]
     lappend values $time
     lappend port_arrivals $time
-    if {abs($time - $top_mean) > $window} {
+    if {$window ne "" && abs($time - $top_mean) > $window} {
       incr outside
       lappend outside_lines [format "%s %.1f ps, %+.1f ps from the top mean" $cell $time [expr {$time - $top_mean}]]
     }
@@ -521,7 +665,8 @@ foreach inst $slices {
   puts $report [format "%-26s %6d %8.1f %8.1f %8.1f %+9.1f" "$inst port registers" [dict get $figures count] \
     [dict get $figures min] [dict get $figures mean] [dict get $figures max] [offset $figures $top_mean]]
   if {$outside} {
-    lappend failures "$inst: $outside port registers more than $window ps from the top mean of [format %.1f $top_mean] ps"
+    lappend failures [format "%s: %d port registers more than %.2f ps from the top mean of %.1f ps" \
+      $inst $outside $window $top_mean]
   }
 }
 puts $report ""
@@ -545,7 +690,7 @@ puts $report [format "%-26s %8.1f" "slice port registers, mean" [dict get $ports
 puts $report [format "%-26s %8.1f" "skew over both levels" $skew]
 puts $report ""
 if {[llength $outside_lines]} {
-  puts $report "port registers outside +-$window ps of the top mean:"
+  puts $report [format "port registers outside +-%.2f ps of the top mean:" $window]
   foreach line $outside_lines {
     puts $report "  $line"
   }
@@ -589,8 +734,9 @@ if {$ends_limit ne "none"} {
 # ---------------------------------------------------------------------
 
 set result [open $out_dir/${mode}_$corner.result w]
-puts $result [list setup $setup setup_tns $setup_tns hold $hold hold_tns $hold_tns \
-  top $top axi [dict get $top_arrivals axi_clk] ports $ports skew $skew slices $slice_results failures $failures]
+puts $result [list period $period window $window setup $setup setup_tns $setup_tns hold $hold hold_tns $hold_tns \
+  top $top axi [dict get $top_arrivals axi_clk] ports $ports skew $skew slices $slice_results \
+  rows $row_results failures $failures]
 close $result
 puts [exec cat $out_dir/${mode}_$corner.rpt]
 foreach failure $failures {
