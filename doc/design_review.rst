@@ -9,10 +9,14 @@ Fiora-IRF design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. Findings R1 to R21 come from that
-review and S1 to S4 from a second review of the plan. Every finding has a
-covering test or run, listed below with the fix or the reason for none. All of
-them have been run at least once; the run records in runs/ give the
-results.
+review and S1 to S4 from a second review of the plan. G1 to G4 come from the
+review of the plan for the 900 MHz grade. Every finding has a covering test
+or run, listed below with the fix or the reason for none. R1 to S4 have all
+been run at least once; the run records in runs/ give the results. The
+900 MHz sign-off that covers G1 to G4 follows the layouts closed at
+900 MHz. On the release layouts its slack checks of both levels and the
+top's ``sdc`` check have been run and passed, as the 900 MHz budget
+readings record gives.
 
 ====  ========================================  ========  ========================================  ==================================
 ref   failing case                              severity  fix                                       covered by
@@ -114,6 +118,24 @@ S4    An INJ_CTRL write during a core reset     minor     The armed injection is
       left open whether the core reset drops              and it applies to the unit's first
       the injection or keeps it for the next              written result after the core leaves
       write.                                              reset.
+G1    At 900 MHz the S-cycle loop has 1,076     serious   The split is derived again at 1,076 ps    top 900 MHz sign-off, loop paths
+      ps, but its split sums 1,095 ps of parts            from the measured loop with a stated      in the 900 MHz budget readings
+      before its 120 ps reserve, and the loop             reserve, after the loop's Vt mix is
+      already uses LVT and SLVT cells, so SLVT            read. The stall fanout is shrunk through
+      cannot simply be counted as the fix.                more stall copies if needed.
+G2    The slice's worst path at 800 MHz is      serious   The specification sets the 900 MHz split  slice 900 MHz sign-off, flat
+      ``par_err``, +126.0 ps at sign-off, on              of ``par_err`` and the broadcast, the     timing script
+      an 850 ps output budget that does not               flat timing script checks both end to
+      scale, so at 900 MHz it would lose the              end, and the closure levers name
+      whole 139 ps. The broadcast's 480 ps has            ``par_err`` and its path to the log.
+      the same origin.
+G3    AXI port paths lose 167 ps and            minor     Gaps are taken per clock group and port   top 900 MHz sign-off
+      ``axi_clk`` register paths 278 ps at 900            group from the release run.
+      MHz, not 139 ps, so a gap taken from the
+      worst slack alone hides them.
+G4    Port delays rounded to 444 ps and 613 ps  minor     Tables give tenths, and the constraints   top 900 MHz sign-off (``sdc`` check)
+      would be 0.4 ps and 0.3 ps kinder than              write each delay as share times period.
+      40.0% and 55.2% of 1,111 ps.
 ====  ========================================  ========  ========================================  ==================================
 
 The testbench runs are named in section 11 of the Fiora-IRF specification.
@@ -128,3 +150,8 @@ R12 to R21 rest on trial models of the planned structures, not on this
 design's runs. The rule for cancelled writes given under R1 is the one
 settled with S1 and S2, which replaced the first fix (cancel the older write
 whenever a younger producer of the register leaves S).
+
+G1 to G4 rest on readings of the release layouts at both grades, with
+sign-off's parasitics, given in the 900 MHz budget readings record. The
+S-cycle loop's new split and the budgets of ``par_err`` and the broadcast
+are set in the Fiora-IRF specification, section 13.

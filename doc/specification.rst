@@ -10,13 +10,14 @@ Fiora-IRF specification
 ========
 
 Fiora-IRF is the integer register file and bypass network of one core of a
-12-issue server processor. It is built in ASAP7 for 800 MHz at the SS corner
-(0.63 V, 100 C) and has about 230,000 placed cells on two levels. A byte
-slice is hardened once and placed eight times, and a top holds the control
-logic and the slices. Slice ``k`` holds byte ``k`` and parity bit ``k`` of
-every register, its share of the bypass network and the operand registers.
-The top holds the scoreboard, the tag compare that encodes the slices'
-selects, the group stall, the parity error log and the AXI4-Lite slave.
+12-issue server processor. It is built in ASAP7 for two speed grades,
+800 MHz and 900 MHz, at the SS corner (0.63 V, 100 C) and has about 230,000
+placed cells on two levels. A byte slice is hardened once and placed eight
+times, and a top holds the control logic and the slices. Slice ``k`` holds
+byte ``k`` and parity bit ``k`` of every register, its share of the bypass
+network and the operand registers. The top holds the scoreboard, the tag
+compare that encodes the slices' selects, the group stall, the parity error
+log and the AXI4-Lite slave.
 
 The bypass network follows section III-C of "A 32 nm, 3.1 Billion
 Transistor, 12 Wide Issue Itanium Processor for Mission-Critical Servers"
@@ -33,8 +34,8 @@ item                            name
 slice level and module          ``irf_slice``
 top level and module            ``irf_top``
 slice instances, west to east   ``u_slice_0`` to ``u_slice_7``
-core clock, 1.25 ns             ``clk``
-AXI4-Lite clock, 2.5 ns         ``axi_clk``
+core clock, 1.25 or 1.111 ns    ``clk``
+AXI4-Lite clock, 2.5, 2.222 ns  ``axi_clk``
 resets, active low              ``rst_n`` (core), ``axi_rst_n`` (AXI)
 modes                           ``func``, ``shift``
 entry count, 48 to 80           ``ENTRIES``, register numbers ``W`` bits wide
@@ -201,6 +202,9 @@ reserve                                         120 ps  121 ps kept at LVT
 total, period less 35 ps setup uncertainty      1,215
 ==============================================  ======  =====================
 
+The split above is for 800 MHz. Section 13.4 derives it again for 900 MHz
+from the placed and routed loop.
+
 4.4 Writes, injection and the error log
 ---------------------------------------
 
@@ -275,8 +279,9 @@ buffers for the zero minimum input delay go on the stage 1 branch only.
 ----------------
 
 The budgets at the slice pins are derived from those of the top, as listed
-below. The north control ports are ``rd_addr``, ``byp_sel``, ``chk_en``,
-``wr_addr``, ``wr_en`` and ``par_inj``.
+below for 800 MHz. Section 13.2 gives them at both grades. The north
+control ports are ``rd_addr``, ``byp_sel``, ``chk_en``, ``wr_addr``,
+``wr_en`` and ``par_inj``.
 
 =====================  =====  ==========  ====================================
 ports                  edge   budget      derivation
@@ -286,18 +291,22 @@ ports                  edge   budget      derivation
                                           the south strip (est.)
 ``opd_data``           south  545 ps out  500 ps at the top port, plus about
                                           45 ps of port buffer and wire (est.)
-north control          north  420 ps in   T-cycle broadcast from the centre
+north control          north  480 ps in   T-cycle broadcast from the centre
                                           of the north strip to all eight
-                                          slices (est.)
-``par_err``            north  registered  launched at ``e + 3``, logged by
-                                          the top at ``e + 4``
+                                          slices, the slice's own share
+                                          (section 13.2)
+``par_err``            north  850 ps out  registered, launched at ``e + 3``
+                                          and logged by the top at
+                                          ``e + 4``, split as in section
+                                          13.2
 ``scan_*``             north  shift only
 =====================  =====  ==========  ====================================
 
 6 Clocks and resets
 ===================
 
-The clocks in each mode are listed below.
+The clocks in each mode are listed below for 800 MHz. Section 13 gives
+the periods of the 900 MHz grade.
 
 ======  ===========  ========  ===============================================
 mode    clock        period    source
@@ -313,16 +322,17 @@ shift   both         10 ns     one 100 MHz tester clock, divider bypassed,
 pin of each slice earlier than the registers of the top, by the insertion
 delay given in the slice Liberty. The sign-off rule on port registers does
 not see the slice clock pins at the top. The flat timing script therefore
-holds the port registers of the slices within 5% of the period (62.5 ps) of
-the mean clock arrival of the top, at SS and FF.
+holds the port registers of the slices within 5% of the period (62.5 ps at
+800 MHz, 55.6 ps at 900 MHz) of the mean clock arrival of the top, at SS
+and FF.
 
 ``axi_clk`` clocks only the AXI slave. The crossing to ``clk`` is
-synchronous and timed with a 1.25 ns window. The ``clk`` registers of the
-top sit about 350 to 480 ps behind the root, because they are balanced with
-the registers inside the slices, and a bare ``axi_clk`` tree about 100 to
-150 ps (est.). The tree builder does not balance two clocks. A delay at the
-``axi_clk`` root, sized from the measured ``clk`` latency at SS and checked
-at FF, closes the gap.
+synchronous and timed with a window of one ``clk`` period. The ``clk``
+registers of the top sit about 350 to 480 ps behind the root, because they
+are balanced with the registers inside the slices, and a bare ``axi_clk``
+tree about 100 to 150 ps (est.). The tree builder does not balance two
+clocks. A delay at the ``axi_clk`` root, sized from the measured ``clk``
+latency at SS and checked at FF, closes the gap.
 
 Each reset passes through a two-flop synchronizer of its own domain with
 asynchronous assertion, whose output blocks the ports of the domain at once.
@@ -522,6 +532,7 @@ channels, keep-out size, place and layers              floorplan check
 pin sides, orientation, routing layers, chains         floorplan check in CI
 SLVT at most 28% of cells, each level and together     cell count script
 flat timing in both modes, slice port registers        flat timing script
+``par_err`` and broadcast end to end, both grades      flat timing script
 scan shift through every chain                         scan shift simulation
 no unknown control output after reset                  four-state simulation
 throughput at 48, 64 and 80 entries                    testbench
@@ -535,3 +546,195 @@ chains. From then on an RTL change needs a reason from a report, a review
 or a failing test. The slice outline frozen with it is a core of 43.09 x
 172.26 um (798 sites by 638 rows) in a die of 44.17 x 173.34 um, and the
 top's die is 418.01 x 207.63 um.
+
+13 Speed grades
+===============
+
+Release 1.0 is signed off at 800 MHz, and a second speed grade of 900 MHz
+is added at the same SS corner. One routed layout of each level is closed
+at 900 MHz and signed off against both grades. The conditions of
+each grade are listed below.
+
+==============================  =================  =================
+item                            800 MHz            900 MHz
+==============================  =================  =================
+``clk`` period                  1.25 ns            1.111 ns
+``axi_clk`` period              2.5 ns             2.222 ns
+scan shift period               10 ns              10 ns
+corner                          SS, 0.63 V, 100 C  SS, 0.63 V, 100 C
+setup and hold uncertainty      35 ps, 10 ps       35 ps, 10 ps
+OCV derate                      5%                 5%
+period less setup uncertainty   1,215 ps           1,076 ps
+==============================  =================  =================
+
+``axi_clk`` is ``clk`` divided by two at both grades, with rising edges
+aligned. Every other target is the same at both grades: the outline goals
+(slice 7,660 um2, top 86,800 um2), the layers (slice M1 to M6, top M1 to
+M7), the monitor keep-out, channels of at most 10 um, the IR drop shares
+(1.0% slice, 1.4% top), SLVT at most 28% of the cells of each level and of
+the whole block, a throughput of 1.0 group per cycle at 48, 64 and 80
+entries, and full scan and clock gating in both modes.
+
+The constraints of both levels read the ``clk`` period in ps from
+``CLK_PERIOD_PS``, which is 1250 when unset and may be 1111, and stop on
+any other value.
+
+13.1 Top port budgets
+---------------------
+
+Each port budget of the top keeps its share of the period, so that the
+units outside see the same split at both grades. The constraints write
+every delay as share times period, never as a rounded number, because a
+rounded 444 ps or 613 ps would be 0.4 ps or 0.3 ps kinder than the share.
+The budgets are listed below in tenths of a ps.
+
+=================  =======  =====================  ==========  ==========
+ports              dir      share                  800 MHz     900 MHz
+=================  =======  =====================  ==========  ==========
+``res_*``          in       44.8% of ``clk``       560.0 ps    497.7 ps
+``opd_*``          out      40.0% of ``clk``       500.0 ps    444.4 ps
+``grp_*``          in       50.0% of ``clk``       625.0 ps    555.5 ps
+``grp_stall``      out      55.2% of ``clk``       690.0 ps    613.3 ps
+``s_axi_*``        in, out  40.0% of ``axi_clk``   1,000.0 ps  888.8 ps
+=================  =======  =====================  ==========  ==========
+
+The scan ports keep their fixed budgets at both grades.
+
+13.2 Slice port budgets
+-----------------------
+
+A slice budget that follows from a top port is the top's budget plus the
+top's port buffer and wire, as in section 5.3. The broadcast on the north
+control ports and ``par_err`` do not come from a port share. Each is the
+slice's part of a path that starts and ends at registers, through wires and
+logic of both levels, so their split is set for each grade. The budgets are
+listed below, with ``P`` the ``clk`` period.
+
+=================  ====  ==================  ==========  ==========
+ports              dir   rule                800 MHz     900 MHz
+=================  ====  ==================  ==========  ==========
+``res_data``       in    0.448 x P + 40 ps   600.0 ps    537.7 ps
+``opd_data``       out   0.400 x P + 45 ps   545.0 ps    489.4 ps
+north control      in    set per grade       480 ps      480 ps
+``par_err``        out   set per grade       850 ps      780 ps
+=================  ====  ==================  ==========  ==========
+
+At 800 MHz ``par_err`` is the slice's worst path, with +126.0 ps at
+sign-off. An 850 ps budget would lose the whole 139 ps and miss by
+13.0 ps at 900 MHz, so the error log gives up 70 ps and the slice's
+budget is 780 ps. With it the release slice has +57.0 ps at 900 MHz
+(sign-off's slack check with the 900 MHz configuration). In flat timing
+of the release layout the log side of the worst path needs about 726 ps,
+counted as an output delay of the slice, which leaves it about 54 ps of
+the 780 ps, and the whole path has +96.9 ps. These readings are given in
+the 900 MHz budget readings record, section 4.
+
+The north control budget stays at 480 ps at both grades. It bounds only
+the slice's own side of the path (input buffer, hold cell and setup),
+which took 162.2 ps on the release layout and kept +375.8 ps at
+900 MHz. It is not the top's arrival time: the broadcast
+reached the slice pins about 873 ps after the top's mean clock arrival.
+The whole path is therefore the binding one, with +160.2 ps at 800 MHz
+and +21.2 ps at 900 MHz on the release layout. The flat timing script
+checks ``par_err`` and the broadcast end to end at both grades.
+
+Closure at 900 MHz works on ``par_err`` and its path to the log together:
+the slice's ``par_err`` register, inverter and output buffer, and the
+top's OR of the eight slices' flags and the log's next-state logic.
+
+13.3 Losses by group
+--------------------
+
+When the period goes from 1,250 ps to 1,111 ps, each group of paths loses
+the change of the time it is given, as listed below. A register path
+loses the change of its clock's period, and a port path loses that less
+the change of its port delay.
+
+=====================================================  =========
+group                                                  loss
+=====================================================  =========
+``clk`` register to ``clk`` register or slice pin      139.0 ps
+``axi_clk`` register to ``axi_clk`` register           278.0 ps
+crossing between ``clk`` and ``axi_clk``               139.0 ps
+AXI input to register, register to AXI output          166.8 ps
+AXI input to AXI output                                55.6 ps
+``res_data`` in, at the top and at the slice           76.7 ps
+``opd_*`` out, at the top and at the slice             83.4 ps
+``grp_*`` in                                           69.5 ps
+``grp_stall`` out                                      62.3 ps
+``par_err`` out at the slice                           69.0 ps
+fixed budgets (north control, scan ports)              139.0 ps
+=====================================================  =========
+
+An AXI port path loses 166.8 ps because the block's 60% of ``axi_clk``
+shrinks with it. A reset path, bounded to one period of its clock, loses as
+a register or port path of that clock. The expected slack of each group at
+900 MHz is its slack at 800 MHz less its own loss, taken group by group from
+the release run, never from the worst slack alone. On the release layouts
+every group lost exactly its rule, and the worst 900 MHz slack by sign-off's
+slack check was +57.0 ps for the slice (``par_err``) and +23.9 ps for the
+top (``res_data`` to ``u_slice_0``). The tables of all groups are in the
+900 MHz budget readings record, sections 2 and 3, and the sign-off figures
+in its section 6.
+
+13.4 S-cycle loop
+-----------------
+
+The loop of section 4.3 must close in 1,076 ps at 900 MHz. Its 800 MHz
+split has 1,095 ps of parts and does not fit, so the split is derived
+again from the loop as placed and routed in release 1.0, read at SS with
+sign-off's parasitics at 1,111 ps (``scripts/loop_paths.tcl``). The worst
+loop path runs from ``u_scoreboard.ready[73]`` through stall copy 7 to
+``u_scoreboard.ready[32]``. Its parts are given without the 5% derate,
+which is counted with the clock skew. Each stall copy has its own OR of
+the 20 wait bits. The budget at 900 MHz and the measured parts are listed
+below, in ps, with the slack of the path as the measured reserve.
+
+==============================================  ======  ========
+part                                            budget  measured
+==============================================  ======  ========
+launch from ready flops and source numbers      65      62.6
+ready flop fanout and bit select, 20 copies     400     411.0
+wait bits and OR of 20 with the issue valid     115     117.5
+fanout of each copy to its enable logic         90      93.5
+next-state logic at the enables                 240     245.8
+setup at the enables                            20      15.6
+OCV of 5% and clock skew                        70      70.4
+reserve                                         76      59.5
+total, period less 35 ps setup uncertainty      1,076   1,076
+==============================================  ======  ========
+
+The reserve is 76 ps, about 7% of the cycle against 10% at 800 MHz,
+because the parts are now measured on a routed layout instead of
+estimated. The release loop misses the parts by 16.5 ps, mostly in the
+ready bit select, where each ready flop reaches its 20 selects through
+about five buffers (199.9 ps).
+
+The loop already holds LVT and SLVT. Of the 849 cells on its 200 worst
+paths, 577 are RVT (68.0%), 170 LVT (20.0%) and 102 SLVT (12.0%). The top
+has 4.9% SLVT cells and the whole block 0.7%, so SLVT on the loop's cones
+stays well inside the 28% ceiling. With the 509 RVT and LVT logic cells of
+those paths timed as SLVT on the same wires, the loop had +94.3 ps and the
+top 6.3% SLVT (900 MHz budget readings, section 5.4). Flops are left out
+of such a swap, because a faster flop shortens the scan links that start
+at it.
+
+The enable of the issue register's clock gate (``u_issue.u_gate_issue``)
+is timed at the gate, which the tree reaches about 240 ps before the ready
+flops, and the gate's setup is about 77 ps. It is the loop endpoint with
+the least room once the cones are SLVT.
+
+The levers are taken in the order below.
+
+1. Placement of the S-stage logic and of the select trunk, with the ready
+   flops beside their selects.
+2. SLVT on the critical cones, within 28% of the cells at each level and
+   in all.
+3. Sizing.
+4. For the stall fanout, more stall copies, each placed beside its
+   enables. Copies 6 to 9 each drive 160 table registers at present. This
+   is an RTL change and needs the top's placed loop report as its reason
+   (section 12).
+
+The loop stays one cycle long, and the same-cycle bypass and the
+one-cycle stall are kept.

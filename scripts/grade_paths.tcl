@@ -51,11 +51,13 @@ source flow/common/platform.tcl
 if {$level eq "irf_top"} {
   read_liberty [setting GRADE_MACRO_LIB]
 }
+# The port references count from the mean clock arrival, so the
+# parasitics are read ahead of the constraints.
+read_spef $spef
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # ---------------------------------------------------------------------
 # Kinds of start and end
