@@ -12,12 +12,29 @@ set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
 # an end must keep. Each end is judged by the lower of two slacks, the
 # top's own with the slice views and the flat one with the slice netlists,
 # since the two take their port reference from different registers. The
-# margin covers the flow's extraction, which read up to 7.2 ps more hold
-# than sign-off's on the top's ends under 30 ps.
+# margin covers the flow's extraction, which read up to 9.8 ps more hold
+# than sign-off's on the top's ends under 30 ps of the first 900 MHz
+# layout, plus 2.1 ps, the largest rise of that gap seen from one layout
+# to the next (7.7 to 9.8 ps).
 set hold_cell      HB1xp67_ASAP7_75t_R
 set hold_cell_miss HB2xp67_ASAP7_75t_R
-set hold_margin    7.5
+set hold_margin    12.0
 set setup_reserve  60.0
+
+# The timer gives an untimed slack as nan, -nan or inf, which expr and
+# format refuse. Such a slack is carried as NaN and printed as untimed.
+proc slack_value {value} {
+  if {![string is double -strict $value] || [string match -nocase "*nan*" $value] ||
+      [string match -nocase "*inf*" $value]} {
+    return NaN
+  }
+  return $value
+}
+
+proc ps_text {value} {
+  set value [slack_value $value]
+  expr {$value eq "NaN" ? "untimed" : [format %.1f $value]}
+}
 set before_spef    $build/12_eco_before.spef
 set before_report  $reports/12_eco_before.rpt
 
@@ -159,8 +176,11 @@ foreach name [lsort -dictionary [dict keys $candidates]] {
   if {![llength $pin]} {
     utl::error FLW 1209 "flat hold end $name is not in the top's database"
   }
-  set own   [worst_slack min FF -to $pin]
-  set flat  [expr {[dict exists $flat_before $name] ? [dict get $flat_before $name] : "NaN"}]
+  set own   [slack_value [worst_slack min FF -to $pin]]
+  set flat  NaN
+  if {[dict exists $flat_before $name]} {
+    set flat [dict get $flat_before $name]
+  }
   set known [lmap value [list $own $flat] {expr {$value eq "NaN" ? [continue] : $value}}]
   if {![llength $known]} {
     utl::error FLW 1210 "hold end $name has no hold slack at FF"
@@ -169,7 +189,7 @@ foreach name [lsort -dictionary [dict keys $candidates]] {
   if {$hold >= $hold_margin} {
     continue
   }
-  set setup [worst_slack max SS -to $pin]
+  set setup [slack_value [worst_slack max SS -to $pin]]
   set is_data [expr {[llength [get_pins -quiet $name]] && [get_property $pin lib_pin_name] in {D SI}}]
   if {!$is_data || ![string is double -strict $setup] || $setup eq "NaN"} {
     if {$hold < 0} {
@@ -182,8 +202,8 @@ foreach name [lsort -dictionary [dict keys $candidates]] {
       $setup_reserve ps"
   }
   dict set ends $name [list $pin $hold $setup $own $flat]
-  utl::info FLW 1206 "hold end $name: [format %.1f $own] ps at FF, [format %s $flat] ps flat,\
-    setup [format %.1f $setup] ps at SS"
+  utl::info FLW 1206 "hold end $name: [ps_text $own] ps at FF, [ps_text $flat] ps flat,\
+    setup [ps_text $setup] ps at SS"
 }
 if {![dict size $ends]} {
   utl::warn FLW 1204 "no hold end under the margin at FF"
@@ -338,10 +358,11 @@ puts $timing [format "%-52s %-14s %8s %8s %8s %8s %8s %8s" "hold end" "delay cel
   before after]
 foreach name [dict keys $ends] cell $added {
   lassign [dict get $ends $name] pin hold setup own flat
-  puts $timing [format "%-52s %-14s %8.1f %8.1f %8s %8s %8.1f %8.1f" $name \
-    [regsub {_ASAP7_75t_.*$} [[$cell getMaster] getName] ""] $own [worst_slack min FF -to $pin] \
+  puts $timing [format "%-52s %-14s %8s %8s %8s %8s %8s %8s" $name \
+    [regsub {_ASAP7_75t_.*$} [[$cell getMaster] getName] ""] [ps_text $own] \
+    [ps_text [worst_slack min FF -to $pin]] \
     [expr {$flat eq "NaN" ? ">[format %.1f $hold_margin]" : [format %.1f $flat]}] \
-    [flat_figure $flat_after $name $flat_limit] $setup [worst_slack max SS -to $pin]]
+    [flat_figure $flat_after $name $flat_limit] [ps_text $setup] [ps_text [worst_slack max SS -to $pin]]]
 }
 set flat_worst {}
 foreach ends [list $flat_before $flat_after] {
