@@ -498,3 +498,38 @@ cell-account-selftest:
 	 { echo "SELFTEST FAIL: the missing DEF failed otherwise"; cat $(CELL_ACCOUNT_SELFTEST)/absent.log; exit 1; }
 	@cat $(CELL_ACCOUNT_SELFTEST)/*.log
 	@echo "selftest: the truncated, sectionless, garbled and missing DEFs fail as they must"
+
+# ----------------------------------------------------------------------
+# Path readings by group and of the S-cycle loop
+# ----------------------------------------------------------------------
+
+# Setup endpoints of each level sorted by start and end group, and the
+# parts and Vt mix of the top's S-cycle loop, at both grades. They read
+# sign-off's SS parasitics of the 900 MHz runs, which serve both grades.
+GRADE_DIR       = build/grade
+GRADE_SPEF_SLICE = $(SIGNOFF_SLICE_900_OUT)/parasitics/SS.spef
+GRADE_SPEF_TOP   = $(SIGNOFF_TOP_900_OUT)/parasitics/SS.spef
+GRADE_PERIODS   = 1250 1111
+
+.PHONY: grade-paths loop-paths
+grade-paths: export VT_FLAVORS = R L SL
+grade-paths: | kit
+	@mkdir -p $(GRADE_DIR)
+	@status=0; for period in $(GRADE_PERIODS); do \
+	  for level in irf_slice irf_top; do \
+	    spef=$$([ $$level = irf_slice ] && echo $(GRADE_SPEF_SLICE) || echo $(GRADE_SPEF_TOP)); \
+	    CLK_PERIOD_PS=$$period GRADE_DB=build/$$level/final.odb GRADE_SPEF=$$spef GRADE_LEVEL=$$level \
+	    GRADE_MACRO_LIB=$(SLICE_SLOW_VIEW) GRADE_OUT=$(GRADE_DIR)/$${level}_$$period.rpt \
+	    $(PNR) scripts/grade_paths.tcl > $(GRADE_DIR)/$${level}_$$period.log 2>&1 || \
+	      { echo "grade paths of $$level at $$period ps failed, see $(GRADE_DIR)/$${level}_$$period.log"; status=1; }; \
+	  done; \
+	done; exit $$status
+
+loop-paths: | kit
+	@mkdir -p $(GRADE_DIR)
+	@status=0; for period in $(GRADE_PERIODS); do \
+	  CLK_PERIOD_PS=$$period LOOP_DB=build/irf_top/final.odb LOOP_SPEF=$(GRADE_SPEF_TOP) \
+	  LOOP_MACRO_LIB=$(SLICE_SLOW_VIEW) LOOP_OUT=$(GRADE_DIR)/loop_$$period.rpt \
+	  $(PNR) scripts/loop_paths.tcl > $(GRADE_DIR)/loop_$$period.log 2>&1 || \
+	    { echo "loop paths at $$period ps failed, see $(GRADE_DIR)/loop_$$period.log"; status=1; }; \
+	done; exit $$status

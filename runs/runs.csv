@@ -26,3 +26,9 @@ irf_top,route-11,11_finish,28.9,0,1.4,0,6,4674.8,routed and extracted from the o
 irf_top,route-12,12_eco,93.4,0,0.1,,0,4916.7,14 HB1xp67 on the D and SI pins of the rd_addr hold misses (-5.5 ps at FF); 28 nets rerouted; flat timing still misses hold at FF by 12.5 ps on port paths
 irf_top,route-13,12_eco,93.4,0,7.6,,0,4700.1,169 delay cells on ends under 7.5 ps in the own or the flat analysis at FF; flat hold -12.5 to +2.4 ps; release run at cfdbd06
 irf_top,place-trial,9_groute,,,,137,,,no placement buffers kept in 5_gplace; 15836 buffers at 7_dplace; global route overflowed; dropped
+irf_slice,g900-1,9_groute,26.9,0,13.4,0,,,flow at 1111 ps from synthesis on; synthesis estimate met with 2 ps to spare
+irf_slice,g900-1,11_finish,34.8,0,14.8,0,0,3749.8,26555 cells; 51.4% utilization; 0 SLVT; sign-off at 900 MHz setup +62.8 hold +14.0 (whole run failed on the workload period only)
+irf_top,g900-1,9_groute,44.5,0,1.0,0,,,flow at 1111 ps on the 900 MHz slice views; no overflow
+irf_top,g900-1,11_finish,51.3,0,2.7,0,0,4580.3,36146 cells; 7.8% SLVT
+irf_top,g900-1,12_eco,51.3,0,7.6,,0,,129 delay cells at a 7.5 ps margin; sign-off slack run at 900 MHz setup +65.9 hold +4.1; hold gap to sign-off up to 9.8 ps
+irf_top,g900-2,12_eco,51.6,0,12.0,,0,,391 delay cells at a 12.0 ps margin; flat hold at FF -4.3 to +11.3 ps; sign-off slack run at 900 MHz setup +66.0 hold +8.9; hold gap up to 10.0 ps

@@ -5,6 +5,14 @@
 include = ["signoff/irf_slice_900.limits.toml", "signoff/irf_slice.common.toml"]
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs clk at the grade's period (the bench's period_ns).
+[power]
+workload = "test=workload +period_ns=1.111"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

@@ -18,6 +18,14 @@ lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_s
 report = "build/signoff/irf_slice_900/report.json"
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The workload runs clk at the grade's period (the bench's period_ns).
+[power]
+workload = "test=workload +period_ns=1.111"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
