@@ -78,14 +78,16 @@ set_output_delay {*}$outside -min 0   [get_ports opd_data*]
 # Select and write broadcast (north edge)
 # ----------------------------------------------------------------------
 
-# Each signal leaves a top register (about 60 ps from clock to output at
-# SS) and crosses about 420 ps of wire and buffers to the slice.
+# The slice's share of the broadcast from the top's registers. It bounds
+# the slice's own side only. The whole path, which reaches the slice pins
+# about 870 ps after the top's mean clock, is timed at the top through the
+# slice's view and by the flat timing script.
 set broadcast [get_ports {rd_addr* byp_sel* chk_en* wr_addr* wr_en* par_inj*}]
 set_input_delay {*}$outside -max $broadcast_in $broadcast
 set_input_delay {*}$outside -min 0   $broadcast
 
-# The way back to the error log is the same 420 ps of wire and buffers,
-# and the log's own logic and setup take about 430 ps more.
+# The slice's share of the way to the error log, whose wires and logic
+# take the rest. The whole path is timed at the top and flat as well.
 set_output_delay {*}$outside -max $par_err_out [get_ports par_err*]
 set_output_delay {*}$outside -min 0   [get_ports par_err*]
 

@@ -336,7 +336,7 @@ handoff-selftest: | kit
 # after the build runs, so that one failure does not hide another, and
 # the target fails if any of them fails.
 SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
-SIGNOFF_CHECKS = signoff-run-slice signoff-run-slice-900 signoff-run-top signoff-run-top-900 \
+SIGNOFF_CHECKS = signoff-run-slices signoff-run-tops \
                  floorplan-slice-final floorplan-top-final cell-count cell-account-top flat-timing \
                  hold-gap-top scan-sim reset-xcheck ir-maps
 
@@ -372,6 +372,17 @@ signoff-run-top:
 signoff-run-top-900:
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT))
+
+# The two grades of a level run side by side, with half the jobs each.
+# Both always finish, and either failing fails the step.
+.PHONY: signoff-run-slices signoff-run-tops
+signoff-run-slices:
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-slice-900 \
+	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
+
+signoff-run-tops:
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-top-900 \
+	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 floorplan-slice-final:
 	FLOORPLAN_DB=build/irf_slice/final.odb FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
