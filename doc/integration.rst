@@ -9,29 +9,32 @@ Fiora-IRF integration notes
 1 Block
 =======
 
-Fiora-IRF is delivered as one hard block, ``irf_top``, in ASAP7 for
-800 MHz at the SS corner (0.63 V, 100 C). Eight hardened byte slices
-(``irf_slice``) sit in a row along its south edge, and its own control
-logic fills a north strip above them. ``ENTRIES`` is 80, so register
-numbers are 7 bits wide. The ports and their budgets are given in the
-Fiora-IRF interface, section 3, and the floorplan in the Fiora-IRF
-specification, section 8.
+Fiora-IRF is delivered as one hard block, ``irf_top``, in ASAP7 at the SS
+corner (0.63 V, 100 C), for two speed grades: 800 MHz and 900 MHz. One
+routed layout of each level serves both grades. It was closed at 900 MHz
+and is signed off against each grade. Eight hardened byte slices
+(``irf_slice``) sit in a row along the south edge of the top, and its own
+control logic fills a north strip above them. ``ENTRIES`` is 80, so
+register numbers are 7 bits wide. The ports are given in the Fiora-IRF
+interface, section 3, the budgets of both grades in section 3.2 below,
+and the floorplan in the Fiora-IRF specification, section 8.
 
-The block is signed off at both levels. The release run rebuilt the slice
-and the top from the RTL to GDS, the whole sign-off of each level gave
-SIGNOFF PASS, and every check of the project passed as well. Leaving aside
-the slices, taps, decap and filler, the top holds 36,018 cells with
-4,700.1 um2 of area. Its utilization with the slices is 76.8%, and its
-layout has no DRC marker in the judged rules and no router violation (top
-sign-off).
+The block is signed off at both levels and both grades. Both levels were
+laid out again from the RTL with the flow at the 900 MHz period (900 MHz
+closure, section 3). Each of the four whole sign-off runs, one for each
+level and grade, gave SIGNOFF PASS, and flat timing of the two levels
+passed at both grades. Leaving aside the slices, taps, decap and filler,
+the top holds 36,537 cells with 4,603.3 um2 of area. Its utilization with
+the slices is 76.7%, and its layout has no DRC marker in the judged rules
+and no router violation (top sign-off).
 
-Some items stay open. Two control mutants of the top survive its testbench,
-the flat run meets hold at FF by 2.4 ps only, and the flow reads up to
-7.7 ps more hold than sign-off at the top. DRC, LVS, IR drop and the
-corners are checked in part, and sign-off does not check the skew between
-the clock pins or the switching of ``scan_en``. Section 10 lists these
-items. Each figure below names the run that gave it, and section 11 gives
-the record and commit of each run.
+Some items stay open. Two control mutants of the top survive its
+testbench, and the top holds about twice the cells that the specification
+estimated. DRC, LVS, IR drop and the corners are checked in part, and
+sign-off does not check the skew between the clock pins or the switching
+of ``scan_en``. The scan shift simulation and the reset check were not
+run on these layouts. Section 10 lists these items. Each figure below
+names the run that gave it, and section 11 lists the runs.
 
 2 Outline
 =========
@@ -95,32 +98,37 @@ rested on a slice of 46 x 186 um and a north strip of 24 um.
 ----------
 
 The top routes its signals on M2 to M7 and its supply grid on M1 to M9.
-The slices use M1 to M6 and have their supply pins on M6. No signal net
-of the top lies above M7 and no supply net above M9 (top sign-off).
+The slices use M1 to M6 and have their supply pins on M6. No signal net of the top lies above M7
+and no supply net above M9 (top sign-off), and no net of the slice lies
+above M6 (slice sign-off).
 
 3 Pins
 ======
 
+3.1 Places
+----------
+
 The block has 2,519 signal pins on three edges and its supply pins on M9
 over the whole face. The pins are listed below with the span that each
 group takes along its edge, measured from the south-west corner of the
-die (top layout). The hand-off LEF gives the place of each pin.
+die to the pin centres (top layout). The hand-off LEF gives the place of
+each pin.
 
 ===============================  =====  =====  ======  ==============
 ports                            count  edge   layers  span, um
 ===============================  =====  =====  ======  ==============
 ``res_data``                     768    south  M3, M5  2.6 to 415.4
 ``opd_data``                     1,280  south  M3, M5  3.9 to 412.7
-``opd_valid``                    12     south  M3, M5  219.5 to 220.0
-``grp_*`` and ``grp_stall``      270    north  M3, M5  124.9 to 235.9
-``clk``                          1      north  M3      144.4
-``rst_n``                        1      north  M3      116.7
-``scan_en``                      1      north  M3      159.1
+``opd_valid``                    12     south  M3, M5  219.5 to 220.9
+``grp_*`` and ``grp_stall``      270    north  M3, M5  109.1 to 208.3
+``clk``                          1      north  M3      138.0
+``rst_n``                        1      north  M3      109.0
+``scan_en``                      1      north  M3      196.6
 ``scan_in``, ``scan_out`` 0-31   64     north  M3      5.2 to 412.9
 ``scan_in`` 32-38                7      north  M3, M5  338.7 to 339.0
 ``scan_out`` 32-38               7      north  M3, M5  79.0 to 79.3
-``axi_clk``                      1      west   M4      180.5
-``axi_rst_n``                    1      west   M4      182.7
+``axi_clk``                      1      west   M4      180.6
+``axi_rst_n``                    1      west   M6      181.9
 ``s_axi_*``                      106    west   M4, M6  177.4 to 206.6
 ===============================  =====  =====  ======  ==============
 
@@ -133,6 +141,45 @@ VDD and VSS are 65 vertical M9 straps each, 1.6 um wide, every 6.4 um
 for each rail. The VDD straps are centred at 5.34 + 6.4k um and the VSS
 straps at 2.14 + 6.4k um (k = 0 to 64), and both run from 0.53 to
 207.10 um (top layout).
+
+3.2 Budgets
+-----------
+
+Each port budget of the top is a fixed share of the period of its clock,
+so the units outside see the same split at both grades. The budgets are
+listed below. They count from the mean clock arrival at the registers of
+the block (section 5.2).
+
+=================  =======  ======================  ==========  ==========
+ports              dir      share                   800 MHz     900 MHz
+=================  =======  ======================  ==========  ==========
+``res_data``       in       44.8% of ``clk``        560.0 ps    497.7 ps
+``opd_*``          out      40.0% of ``clk``        500.0 ps    444.4 ps
+``grp_*``          in       50.0% of ``clk``        625.0 ps    555.5 ps
+``grp_stall``      out      55.2% of ``clk``        690.0 ps    613.3 ps
+``s_axi_*``        in, out  40.0% of ``axi_clk``    1,000.0 ps  888.8 ps
+=================  =======  ======================  ==========  ==========
+
+The scan ports keep the fixed budgets of section 7.2 at both grades. The
+constraints of the project write every delay as share times period, not
+as a rounded number.
+
+The budgets at the slice pins, which the slice's own hand-off files
+carry, are listed below, with ``P`` the ``clk`` period. The north
+control ports are ``rd_addr``, ``byp_sel``, ``chk_en``, ``wr_addr``,
+``wr_en`` and ``par_inj``. Their budget and that of ``par_err`` bound
+only the slice's side of a path from register to register through both
+levels. The top sign-off and the flat run time these paths from end to
+end.
+
+=================  ===  =================  ==========  ==========
+ports              dir  rule               800 MHz     900 MHz
+=================  ===  =================  ==========  ==========
+``res_data``       in   0.448 x P + 40 ps  600.0 ps    537.7 ps
+``opd_data``       out  0.400 x P + 45 ps  545.0 ps    489.4 ps
+north control      in   set per grade      480 ps      480 ps
+``par_err``        out  set per grade      850 ps      780 ps
+=================  ===  =================  ==========  ==========
 
 4 Monitor keep-out
 ==================
@@ -149,7 +196,8 @@ space to each slice         2.566 um
 centre height               90.720 um, the mid-height of the slices
 blocked                     placement, and routing on M1 to M5
 over it                     supply straps of the top on M6 to M9, and
-                            wires of six signal nets on M7 and two on M6
+                            wires of ten signal nets on M7, one of which
+                            also has a wire on M6
 ==========================  ============================================
 
 The rows of the top are cut around the keep-out, and cells of the top
@@ -158,9 +206,9 @@ the north strip, where the select trunk runs (the specification, section
 8). The worst static drops of the top lie in that strip (section 8.3),
 about 68 um north of the keep-out. The block reserves no route into the
 keep-out, so the wiring and supply of the monitor must be planned with
-the block. The hand-off abstract of the top leaves the keep-out open on
-the implant layers and on M1 to M5, and obstructs M6 to M9 over the
-whole die (hand-off set).
+the block. The abstract of the top is written to leave the keep-out open
+on the implant layers and on M1 to M5, and it obstructs M6 to M9 over the
+whole die.
 
 5 Clocks
 ========
@@ -168,68 +216,81 @@ whole die (hand-off set).
 5.1 Modes
 ---------
 
-``clk`` and ``axi_clk`` enter at their own pins. Their waveforms in each
-mode are listed below.
+``clk`` and ``axi_clk`` enter at their own pins. The periods of each
+grade are listed below.
+
+==========================  ===========  ===========
+clock                       800 MHz      900 MHz
+==========================  ===========  ===========
+``clk``                     1.25 ns      1.111 ns
+``axi_clk``                 2.5 ns       2.222 ns
+tester clock, shift mode    10 ns        10 ns
+==========================  ===========  ===========
+
+The waveforms in each mode are listed below, with ``T`` the ``clk``
+period of the grade.
 
 ======  ===================  ====================================  ===========
 mode    ``clk``              ``axi_clk``                           ``scan_en``
 ======  ===================  ====================================  ===========
-func    1.25 ns              2.5 ns, rising with every other       low
-                             rising edge of ``clk``, high for the
-                             first 1.25 ns
+func    period ``T``         period 2 ``T``, rising with every     low
+                             other rising edge of ``clk``, high
+                             for the first ``T``
 shift   10 ns tester clock   the same tester clock, edges aligned  high
 ======  ===================  ====================================  ===========
 
 The clock controller of the chip divides ``clk`` by two for ``axi_clk``
 in functional mode and must bypass the divider in shift mode. With the
 divider running, the ``axi_clk`` chain would move one place for every
-two shift pulses (the design review, finding R9). Both clocks carry a
-setup uncertainty of 35 ps and a hold uncertainty of 10 ps, with 5% of
-derate on cells and wires.
+two shift pulses (the design review, finding R9). At both grades both
+clocks carry a setup uncertainty of 35 ps and a hold uncertainty of
+10 ps, with 5% of derate on cells and wires. The constraints of the
+project take the grade from ``CLK_PERIOD_PS`` (1250, the default, or
+1111) and stop on any other value. The plain SDC of the hand-off set
+carries the grade in its name instead (section 9).
 
 5.2 Insertion delay
 -------------------
 
-The port budgets of the interface count from the mean arrival of their
-clock at the registers of the block, not from its clock pins. The chip
-must therefore balance its clock tree to the mean arrivals below,
-measured from each pin (top sign-off).
+The port budgets count from the mean arrival of their clock at the
+registers of the block, not from its clock pins. The chip must therefore
+balance its clock tree to the mean arrivals below, measured from each
+pin (top sign-off). They do not depend on the grade.
 
 ===========  ========  ========  ========
 clock        SS        TT        FF
 ===========  ========  ========  ========
-``clk``      500.4 ps  364.2 ps  287.6 ps
-``axi_clk``  502.1 ps  367.0 ps  293.2 ps
+``clk``      469.4 ps  350.7 ps  283.1 ps
+``axi_clk``  489.2 ps  358.4 ps  286.2 ps
 ===========  ========  ========  ========
 
 Every port has a minimum input and output delay of 0 ps against the same
-mean arrival. The ``clk`` port registers lie within 22.9 ps of their
-mean and the ``axi_clk`` port registers within 2.3 ps at SS, against a
-limit of 5% of each period (top sign-off). A chain of 12 SLVT cells
-(7 BUFx2 and 5 HB4xp67) at the ``axi_clk`` root matches the two trees
-inside the block (top layout).
+mean arrival. The 700 ``clk`` port registers lie within 20.6 ps of
+their mean and the 55 ``axi_clk`` port registers within 1.4 ps at SS,
+against a limit of 5% of each period at each grade (top sign-off). A
+chain of 14 SLVT cells (10 BUFx2 and 4 HB4xp67) at the ``axi_clk`` root
+matches the two trees inside the block (top layout).
 
 5.3 Balance at the pins
 -----------------------
 
 The block times the crossings between ``clk`` and ``axi_clk`` as
 synchronous, with both pins ideal and aligned. Any skew between the two
-pins comes off the crossing margins. The margins in ``func`` are listed
-below. The top sign-off gives them between registers of the top, and the
-flat run gives the hold over all paths between the two clocks.
+pins comes off the crossing margins. The margins in ``func`` over all
+paths between the two clocks are listed below (flat run). Hold does not
+depend on the grade.
 
-======================  ===========  ===========  ===========
-crossing                setup at SS  hold at FF   hold at FF,
-                                                  flat run
-======================  ===========  ===========  ===========
-``clk`` to ``axi_clk``  +810.8 ps    +12.0 ps     +9.2 ps
-``axi_clk`` to ``clk``  +475.6 ps    +36.8 ps     +45.8 ps
-======================  ===========  ===========  ===========
+======================  ===========  ===========  ==========
+crossing                setup at SS  setup at SS  hold at FF
+                        800 MHz      900 MHz
+======================  ===========  ===========  ==========
+``clk`` to ``axi_clk``  +498.1 ps    +359.1 ps    +13.5 ps
+``axi_clk`` to ``clk``  +464.8 ps    +325.8 ps    +39.8 ps
+======================  ===========  ===========  ==========
 
-The hold margins bind, and the flat run reads the smaller margin on
-``clk`` to ``axi_clk``. The chip must deliver each rising edge of
-``axi_clk`` at its pin less than 9 ps after and less than 36 ps before
-the rising edge of ``clk`` that it is aligned with.
+The hold margins bind. The chip must deliver each rising edge of
+``axi_clk`` at its pin less than 13 ps after and less than 39 ps before
+the rising edge of ``clk`` that it is aligned with, at both grades.
 
 5.4 Slices inside the top
 -------------------------
@@ -237,37 +298,77 @@ the rising edge of ``clk`` that it is aligned with.
 The chip sees only the ``clk`` pin of the top. The clock tree of the top
 reaches the ``clk`` pin of each slice earlier than its own registers, by
 the insertion delay of the slice. The flat timing script holds each of
-the 5,472 port registers of the slices (684 a slice) within 62.5 ps, 5%
-of the period, of the mean arrival at the ``clk`` registers of the top.
-Its results are listed below (flat run).
+the 5,472 port registers of the slices (684 a slice) near the mean
+arrival at the ``clk`` registers of the top, within a window of 5% of the
+``clk`` period. The window is 62.5 ps at 800 MHz and 55.55 ps at
+900 MHz. The arrivals do not depend on the grade, and are listed below
+(flat run).
 
 ======  ========  ===================  ====================  ===========
 corner  top mean  slice port           farthest              spread of
                   registers                                  both levels
 ======  ========  ===================  ====================  ===========
-SS      497.6 ps  458.3 to 490.3 ps    -39.3 ps, u_slice_0   63.7 ps
-FF      284.2 ps  261.7 to 287.8 ps    -22.5 ps, u_slice_0   37.5 ps
+SS      470.9 ps  429.9 to 456.4 ps    -40.9 ps, u_slice_5   66.1 ps
+FF      281.8 ps  261.1 to 285.4 ps    -20.7 ps, u_slice_5   28.7 ps
 ======  ========  ===================  ====================  ===========
 
-No port register lies outside the window.
+No port register lies outside the window of either grade.
 
 5.5 Timing results
 ------------------
 
-The worst slacks of each run are listed below.
+The worst slacks of each run are listed below. The shift mode runs on the
+tester clock at both grades.
 
-==============  ==========  ================  ===================
-run             setup, SS   hold, FF          setup, shift, SS
-==============  ==========  ================  ===================
-slice sign-off  +126.0 ps   +12.0 ps          +7,243.8 ps
-top sign-off    +100.6 ps   +6.1 ps           +7,318.2 ps
-flat run        +118.1 ps   +2.4 ps           +7,246.5 ps
-==============  ==========  ================  ===================
+==============  =======  ==========  ==========  ===================
+run             grade    setup, SS   hold, FF    setup, shift, SS
+==============  =======  ==========  ==========  ===================
+slice sign-off  800 MHz  +131.8 ps   +14.0 ps    +7,261.2 ps
+slice sign-off  900 MHz  +62.8 ps    +14.0 ps    +7,261.2 ps
+top sign-off    800 MHz  +142.7 ps   +8.9 ps     +7,387.0 ps
+top sign-off    900 MHz  +66.0 ps    +8.9 ps     +7,387.0 ps
+flat run        800 MHz  +162.2 ps   +10.6 ps    +7,293.0 ps
+flat run        900 MHz  +74.6 ps    +10.6 ps    +7,293.0 ps
+==============  =======  ==========  ==========  ===================
 
-The least hold of the flat run, in both modes, lies on ``res_data[230]``
-into the stage 1 register ``u_bypass.stage1[30]`` of ``u_slice_4``. The
-slice sign-off gives +12.0 ps on the same end, so the flat analysis reads
-9.6 ps less there (section 10).
+At both grades the worst path of the slice is the ``par_err[9]``
+output, against a budget of 850 ps at 800 MHz and 780 ps at 900 MHz. The
+worst path of the top runs from ``res_data[129]`` into its pin of
+``u_slice_0``, timed through the slice's view. The worst flat path at
+900 MHz is the S-cycle loop, from ``u_scoreboard.ready[58]`` to the
+enable of the issue register's clock gate, and at 800 MHz a ``res_data``
+input into the stage 1 registers of ``u_slice_0``.
+
+The least hold of the flat run, in both modes and at both grades, lies on
+``res_data[351]`` into the stage 1 register ``u_bypass.stage1[47]`` of
+``u_slice_3``, with +10.6 ps. The slice sign-off gives +23.1 ps on the
+same end, so the flat analysis reads 12.5 ps less there. The least hold
+on ends of the top is +11.3 ps, on ``u_issue.issue_src_ready[122]``.
+
+5.6 Hold margin
+---------------
+
+The top's hold ECO adds delay cells until the flow reads at least
+12.0 ps of hold at FF on every end of the top, because the flow's
+extraction reads more hold than sign-off's on some ends. The margin is
+set from the largest gap measured on the layout before the ECO (9.8 ps,
+900 MHz closure, section 4) plus an allowance. The gap on the final
+layout is listed below (hold gap).
+
+=======================================  ========================
+figure                                   value
+=======================================  ========================
+ends under 30 ps at sign-off             4,063
+largest gap, flow less sign-off          +10.0 ps, on
+                                         ``u_slice_7/scan_in[2]``
+largest gap, ends under 15 ps in flow    +4.7 ps, on 162 ends
+ends under 10 ps in the flow             none
+worst end at sign-off                    +8.9 ps, on
+                                         ``u_bypass_ctrl.rd_addr[9]``
+                                         (SI), +13.4 ps in the flow
+=======================================  ========================
+
+The largest gap lies 2.0 ps inside the margin.
 
 6 Resets
 ========
@@ -293,9 +394,12 @@ reset          held low at least   while low                       after release
 =============  ==================  ==============================  ========================================
 
 The paths from each reset pin to its synchronizer and to the outputs
-that it blocks are bounded to one cycle of its clock (1,250 ps and
-2,500 ps). They are met with 347.0 ps and 1,216.1 ps to spare at SS (top
-sign-off), and their hold is not timed.
+that it blocks are bounded to one cycle of its clock, which is 1,250 ps
+and 2,500 ps at 800 MHz and 1,111 ps and 2,222 ps at 900 MHz. Their hold
+is not timed. Both top sign-off runs meet the bounds. The least margin at SS is
+on ``rst_n`` to ``grp_stall``, with +288.3 ps at 800 MHz and +226.0 ps at
+900 MHz, and the clear of the ``rst_n`` synchronizer has +1,227.3 ps and
++1,088.3 ps.
 
 Both resets must be applied after power-up, with the clocks running. If
 the clocks run with a reset high before its first assertion, the
@@ -305,11 +409,9 @@ armed injection are cleared only by the AXI reset. Operations in flight
 at a core reset are cancelled, and their writes may or may not reach the
 file (the interface, section 7.1).
 
-The reset check found no unknown control output after either reset, on
-the RTL, on the synthesized top and on the routed top, each with the
-routed slice netlist. The
-``par_err`` outputs of the slices are known from the fifth ``clk`` edge
-after ``rst_n`` falls (reset check).
+The reset check, which looks for unknown control outputs after either
+reset on the RTL and on the synthesized and routed top, was not run on
+the layouts closed at 900 MHz (section 10).
 
 7 Scan
 ======
@@ -340,7 +442,8 @@ chains, so both resets must be held high during shift.
 --------------------
 
 The scan ports and their timing in each mode are listed below. Delays
-count from the mean clock arrival, as in section 5.2.
+count from the mean clock arrival, as in section 5.2, and are the same at
+both grades.
 
 =========================  =====  =============================================
 port                       mode   timing
@@ -362,18 +465,17 @@ The setup slacks in shift mode are listed in section 5.5.
 ``scan_en`` selects the scan input of every flop and opens every clock
 gate through its test pin. Inside the top it drives a repaired buffer
 tree for the flops of the top and a branch of its own to the eight
-slices. The branch starts at ``scan_en_slices_buffer``, placed at the
-middle of their ``scan_en`` pins, which repair sized up and extended with
-buffers along the north strip (top layout). Sign-off holds ``scan_en``
-constant in each mode, so its change between shift and capture is timed
-only by the flow. The flow reads the functional constraints with
-``scan_en`` free and meets the 250 ps budget on the top layout, where its
-ECO stage reports +93.4 ps of setup at SS and +7.6 ps of hold at FF over
-all paths.
+slices. The branch starts at ``scan_en_slices_buffer``, placed near the
+middle of their ``scan_en`` pins, which repair extended with buffers
+along the north strip (top layout). Sign-off holds ``scan_en`` constant
+in each mode, so its change between shift and capture is timed only by
+the flow. The flow reads the functional constraints at 900 MHz with
+``scan_en`` free and meets the 250 ps budget on the top layout, where
+its ECO stage reports +51.6 ps of setup at SS and +12.0 ps of hold at FF
+over all paths.
 
-The scan shift simulation passed the 39 chains of the top and the four
-chains of the slice with four patterns each, on the routed netlists of
-both levels (scan shift run).
+The scan shift simulation of the routed netlists was not run on the
+layouts closed at 900 MHz (section 10).
 
 8 Power
 =======
@@ -427,88 +529,105 @@ slice  M6      0.288      5.4        straps and supply pins
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 power-virus power. At the power of one workload run at SS this is 2.4%,
-shared between the levels (the specification, section 9). The slice check
-feeds its grid at the 32 M6 pin shapes of each rail, and the top check
-at the bump feed points, with each slice at the power of its own run.
-The shares and the measured drops are listed below.
+shared between the levels (the specification, section 9). The slice
+check feeds its grid at the 32 M6 pin shapes of each rail, and the top
+check at the bump feed points, with each slice at the power of its own
+run. Each run drives the workload at the ``clk`` period of its grade, so
+the 900 MHz runs draw the most. The shares and the measured drops are
+listed below.
 
-=======  =======================  =====  ===============  ===============  ==============
-level    power, SS                share  VDD              VSS              run
-=======  =======================  =====  ===============  ===============  ==============
-slice    8.07 mW                  1.0%   0.26%, 1.63 mV   0.26%, 1.64 mV   slice sign-off
-top      80.2 mW, of which        1.4%   0.36%, 2.25 mV   0.34%, 2.17 mV   top sign-off
-         64.5 mW in the slices
-sum                               2.4%   0.62%            0.60%
-=======  =======================  =====  ===============  ===============  ==============
+=======  =======  =======================  =====  ===============  ===============  =========================
+level    grade    power, SS                share  VDD              VSS              run
+=======  =======  =======================  =====  ===============  ===============  =========================
+slice    800 MHz  7.96 mW                  1.0%   0.28%, 1.79 mV   0.26%, 1.66 mV   slice sign-off
+slice    900 MHz  8.94 mW                  1.0%   0.32%, 2.01 mV   0.30%, 1.86 mV   slice sign-off at 900 MHz
+top      800 MHz  79.5 mW, of which        1.4%   0.44%, 2.75 mV   0.39%, 2.43 mV   top sign-off
+                  63.7 mW in the slices
+top      900 MHz  89.2 mW, of which        1.4%   0.49%, 3.09 mV   0.43%, 2.73 mV   top sign-off at 900 MHz
+                  71.5 mW in the slices
+sum      800 MHz                           2.4%   0.72%            0.65%
+sum      900 MHz                           2.4%   0.81%            0.73%
+=======  =======  =======================  =====  ===============  ===============  =========================
 
 The worst drops of the top lie in the north strip, just above the slice
-row, at (246.0, 178.5) um for VDD and (197.6, 178.2) um for VSS (top
-sign-off).
+row, at (206.2, 178.5) um for VDD and (206.2, 178.7) um for VSS at both
+grades (top sign-off and top sign-off at 900 MHz).
 
 9 Hand-off files
 ================
 
 ``make handoff`` writes one set of files for each level, in
 build/handoff/irf_slice/ and build/handoff/irf_top/, with a SHA256SUMS
-file over both beside them. It does not run sign-off, flat timing or the
-IR maps, and it fails when an input is missing or when a report or map is
-older than the level's routed database. The files, with LEVEL for the name of
-the level, and the targets that make their sources are listed below.
+file over both beside them. The set serves both grades. The layout,
+abstract, timing models, netlist and parasitics are those of the one
+layout, and the SDC and timing reports come once for each grade, with
+the grade in MHz (800 or 900, GRADE below) in their names. ``make
+handoff`` does not run sign-off, flat timing or the IR maps, and it fails
+when an input is missing or when a report or map is older than the
+level's routed database. The files, with LEVEL for the name of the level,
+and the targets that make their sources are listed below.
 
-==================================  ===========================================  ==========================
-file                                content                                      made by
-==================================  ===========================================  ==========================
-``LEVEL.gds``                       final layout, the slice GDS merged into the  ``make gds-slice``,
-                                    top                                          ``make gds-top``
-``LEVEL.lef``                       abstract with outline, pins and              ``make views-slice``,
-                                    obstructions                                 ``make views-top``
-``LEVEL_SS.lib``,                   timing models at SS (0.63 V, 100 C), TT      ``make views-slice``,
-``LEVEL_TT.lib``,                   (0.70 V, 25 C) and FF (0.77 V, 0 C)          ``make views-top``
+========================================  ===========================================  ==========================
+file                                      content                                      made by
+========================================  ===========================================  ==========================
+``LEVEL.gds``                             final layout, the slice GDS merged into the  ``make gds-slice``,
+                                          top                                          ``make gds-top``
+``LEVEL.lef``                             abstract with outline, pins and              ``make views-slice``,
+                                          obstructions                                 ``make views-top``
+``LEVEL_SS.lib``,                         timing models at SS (0.63 V, 100 C), TT      ``make views-slice``,
+``LEVEL_TT.lib``,                         (0.70 V, 25 C) and FF (0.77 V, 0 C)          ``make views-top``
 ``LEVEL_FF.lib``
-``LEVEL.v``                         routed Verilog netlist, without filler, tap  ``make views-slice``,
-                                    and decap cells                              ``make views-top``
-``LEVEL.spef``                      extracted parasitics, one file for every     ``make views-slice``,
-                                    corner, since the kit has one set of         ``make views-top``
-                                    extraction rules
-``LEVEL.odb``                       routed database, the top after its hold ECO  ``make slice``,
-                                                                                 ``make top``
-``sdc/LEVEL_MODE_CORNER.sdc``       plain SDC for ``func`` and ``shift`` at SS,  ``make handoff-sdc``
-                                    TT and FF
-``sdc/LEVEL_MODE_CORNER.check``     check of that SDC against the project SDC,   ``make handoff-sdc``
-                                    port by port
-``timing/MODE_CORNER_setup.rpt``,   both modes at SS and FF, from the whole      ``make signoff``
-``timing/MODE_CORNER_hold.rpt``     sign-off run of the level
-``timing/flat_summary.rpt``,        the flat run at SS and FF, in the set of     ``make flat-timing``
-``timing/flat_MODE_CORNER.rpt``     the top alone
-``ir/LEVEL_VDD.png``,               static drop of each rail, drawn from the     ``make ir-maps``
-``ir/LEVEL_VSS.png``                sign-off run of the level
-``SHA256SUMS``                      checksum of every file of the set            ``make handoff``
-==================================  ===========================================  ==========================
+``LEVEL.v``                               routed Verilog netlist, without filler, tap  ``make views-slice``,
+                                          and decap cells                              ``make views-top``
+``LEVEL.spef``                            extracted parasitics, one file for every     ``make views-slice``,
+                                          corner, since the kit has one set of         ``make views-top``
+                                          extraction rules
+``LEVEL.odb``                             routed database, the top after its hold ECO  ``make slice``,
+                                                                                       ``make top``
+``sdc/LEVEL_MODE_CORNER_GRADE.sdc``       plain SDC for ``func`` and ``shift`` at SS,  ``make handoff-sdc``
+                                          TT and FF, at each grade
+``sdc/LEVEL_MODE_CORNER_GRADE.check``     check of that SDC against the project SDC    ``make handoff-sdc``
+                                          at the same grade, port by port
+``timing/MODE_CORNER_GRADE_setup.rpt``,   both modes at SS and FF, from the whole      ``make signoff``
+``timing/MODE_CORNER_GRADE_hold.rpt``     sign-off run of the level at each grade
+``timing/flat_summary.rpt``,              the flat run at SS and FF, both grades in    ``make flat-timing``
+``timing/flat_MODE_CORNER.rpt``           each file, in the set of the top alone
+``ir/LEVEL_VDD.png``,                     static drop of each rail, drawn from the     ``make ir-maps``
+``ir/LEVEL_VSS.png``                      900 MHz sign-off run of the level
+``SHA256SUMS``                            checksum of every file of the set            ``make handoff``
+========================================  ===========================================  ==========================
 
-The set of the release holds 65 files, 485 MB in all, besides SHA256SUMS
-(hand-off set). Each port delay of the plain SDC is a number against its
-clock's source edge, and a comment names the reference register that it
-counts from, so any timer reads the file as it stands. Each number
-holds the clock arrival of one corner, so each file serves its own corner
-alone. The output delays include the credit for clock path pessimism that
-sign-off gives between the launching register and the reference register.
-A capturing register of the chip shares the tree of the block only up to
-the clock pin and would not earn that credit, so the integrator must take
-it out (Hand-off runs, sections 2 and 6). The comment above each group of
-ports gives its credit, which is 9.32 to 78.45 ps at the top and 9.17 to
-22.85 ps at the slice at SS (hand-off set).
+The set holds 105 files besides SHA256SUMS, 50 for the slice and 55 for
+the top (Hand-off runs, section 7). For example, the slice's functional
+SDC at SS comes as ``sdc/irf_slice_func_SS_800.sdc`` and
+``sdc/irf_slice_func_SS_900.sdc``. The header of each plain SDC gives its
+grade and period and lists every port budget at that grade, with its
+expression where it is a share of the period. Its check fails when the
+header names another grade than the one it is checked at.
+
+Each port delay of the plain SDC is a number against its clock's source
+edge, and a comment names the reference register that it counts from, so
+any timer reads the file as it stands. Each number holds the clock
+arrival of one corner, so each file serves its own corner and grade
+alone. The output delays include the credit for clock path pessimism
+that sign-off gives between the launching register and the reference
+register. A capturing register of the chip shares the tree of the block
+only up to the clock pin and would not earn that credit, so the
+integrator must take it out (Hand-off runs, sections 2 and 6). The
+comment above each group of ports gives its credit.
 
 10 Open items
 =============
 
 The items that stay open or are not checked are listed below.
 
-=======================  ===========  ==========================================  ==============
+=======================  ===========  ==========================================  ===================
 item                     state        detail                                      run
-=======================  ===========  ==========================================  ==============
-control mutants of the   open         18 of 20 caught, against a bar of 70%. The  top sign-off
-top                                   survivors are a reset term of a write
-                                      pipeline stage
+=======================  ===========  ==========================================  ===================
+control mutants of the   open         18 of 20 caught at both grades, against a   top sign-off at
+top                                   bar of 70%, and one more proved             both grades
+                                      equivalent. The survivors are a reset term
+                                      of a write pipeline stage
                                       (``u_bypass_ctrl.g_write[1].pending``) and
                                       a term of the issue register load
                                       (``u_issue.issue_load``). No stated rule
@@ -516,84 +635,78 @@ top                                   survivors are a reset term of a write
                                       the testbench may not reach inside it
                                       (Surviving control mutants of the top,
                                       section 1).
-flat timing, hold at FF  met, thin    +2.4 ps on ``res_data[230]`` into           flat run
-                                      ``u_slice_4`` (section 5.5). The top's
-                                      own ends have +7.2 ps or more, and the
-                                      ``clk`` to ``axi_clk`` crossing +9.2 ps.
-                                      The ECO stage mends only registers of the
-                                      top, and sign-off never times the flat
-                                      design.
-hold, flow against       open         The flow reads up to 7.7 ps more hold than  hold gap
-sign-off                              sign-off on the 4,357 ends of the top
-                                      under 30 ps at FF, against an ECO margin
-                                      of 7.5 ps, and up to 5.2 ps on the ends
-                                      under 15 ps in the flow (Sign-off runs,
-                                      section 2).
-skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``    top sign-off
-                                      at the pins lies outside the timing of the
+cell count of the top    above plan   36,537 placed cells, slices, taps, decap    top sign-off
+                                      and filler aside, of which 21,258 are
+                                      logic cells without buffers and ties,
+                                      against 18,000 to 20,000 estimated for the
+                                      top (the specification, section 4.1). In
+                                      the release build most of the added cells
+                                      were buffers (Top cell account, section
+                                      3).
+plain SDC credit         open         The output delays of the plain SDC fold in
+                                      sign-off's credit for clock reconvergence
+                                      pessimism, which a register of the chip
+                                      does not earn. The integrator must take it
+                                      out (section 9).
+skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``    top sign-off at
+                                      at the pins lies outside the timing of the  both grades
                                       block, and is held by the rule of section
                                       5.3.
 ``scan_en`` switching    not checked  The change of ``scan_en`` between shift     top layout
                                       and capture is timed by the flow alone.
+scan shift and resets    not checked  The scan shift simulation of the routed
+                                      netlists and the reset check were not run
+                                      on the layouts closed at 900 MHz.
 DRC                      partial      The deck ran on 177 of the 882 windows of   top sign-off,
-                                      the top and on 36 of the 90 windows of the  slice sign-off,
-                                      slice in each draw, and a second draw       DRC draws
-                                      (``--seed 2``) passed at both levels. The
-                                      313,829 markers of the top and 17,348 of
-                                      the slice lie in rules that stock blocks
-                                      break too, and are not judged.
-LVS                      partial      The kit has no LVS deck. Metal and vias     top sign-off,
-                                      were traced to the cell pins, and the       slice sign-off
-                                      slices were not traced inside at the top.
+                                      the top and on 36 of the 90 windows of the  slice sign-off, at
+                                      slice, in each run. The 315,350 markers of  both grades
+                                      the top, in 16 rules, and the 15,115 of
+                                      the slice, in 10 rules, lie in rules that
+                                      stock blocks break too, and are not
+                                      judged. No second draw of the windows was
+                                      made on these layouts.
+LVS                      partial      Sign-off's ``lvs`` check traces the GDS's   top sign-off,
+                                      metal and vias to the cells' pins and       slice sign-off, at
+                                      extracts no device. At the top the slices   both grades
+                                      are traced to their pins and not checked
+                                      inside.
 IR drop                  partial      Static only, with ideal bumps. Current      top sign-off,
-                                      density, dynamic drop and glitch power are  slice sign-off
-                                      not checked.
+                                      density, dynamic drop and glitch power are  slice sign-off, at
+                                      not checked.                                both grades
 corners                  partial      One set of extraction rules serves SS, TT   top sign-off,
                                       and FF, and the flat run times SS and FF    flat run
                                       only.
-=======================  ===========  ==========================================  ==============
+=======================  ===========  ==========================================  ===================
 
-Four items of the earlier notes are closed by the release run. The scan
-chains of the routed top are simulated (section 7.3), the reset check runs
-on the routed top (section 6), the hand-off set is built from the release
-databases (section 9), and the abstract of the top is open at the monitor
-keep-out (section 4).
+Two open items of release 1.0 no longer hold on these layouts. The flat
+hold at FF is now +10.6 ps at both grades (section 5.5), and the largest
+gap between the flow's hold and sign-off's is 10.0 ps, inside the ECO
+margin of 12.0 ps (section 5.6).
 
 11 Runs
 =======
 
-The runs that gave the figures above are listed below with their records
-and commits. The release run is ``make signoff`` on a fresh clone of
-commit cfdbd06 with an empty build folder (Sign-off runs, section 1). The
-lock check of both sign-off runs was not applicable there, because no
-locked copy stands beside the clone.
+The figures above come from the recording runs of the layouts closed at
+900 MHz, listed below with their records and targets. Each whole sign-off
+run checks one level at one grade, and ``make signoff`` runs all four.
 
-==============  ==============================================  =============================  ===========================
-run             record                                          commit                         target
-==============  ==============================================  =============================  ===========================
-top layout      the routed top after its hold ECO (Flat timing  release run, ``make signoff``  ``make top``
-                runs, section 6), with its floorplan, stitch    at commit cfdbd06
-                and grid reports
-slice layout    the routed slice, the same layout as at commit  release run, ``make signoff``  ``make slice``
-                402be9b (Slice routing runs, section 2)         at commit cfdbd06
-slice sign-off  the whole sign-off run of the slice (Sign-off   release run, ``make signoff``  ``make signoff``
-                runs, section 1)                                at commit cfdbd06
-top sign-off    the whole sign-off run of the top (Sign-off     release run, ``make signoff``  ``make signoff``
-                runs, section 1)                                at commit cfdbd06
-flat run        flat timing after the ECO against both          release run, ``make signoff``  ``make flat-timing``
-                analyses (Flat timing runs, section 6)          at commit cfdbd06
-hold gap        hold of the flow against sign-off at FF         release run, ``make signoff``  ``make hold-gap-top``
-                (Sign-off runs, section 2), with the breakdown  at commit cfdbd06
-                by the flow's slack run again on the same
-                files at commit b5e46ab
-scan shift run  scan shift of the 39 chains of the top and the  release run, ``make signoff``  ``make scan-sim``
-                4 of the slice (Sign-off runs, section 1)       at commit cfdbd06
-reset check     RTL and netlist runs (Sign-off runs, section    release run, ``make signoff``  ``make reset-xcheck``
-                1), and the routed top (Scan shift and reset    at commit cfdbd06; routed
-                runs, section 6)                                top at 7ae2ea3
-hand-off set    the set built after the release run, in its     cfdbd06, after the release     ``make handoff``
-                build folder (Hand-off runs, section 5)         run
-DRC draws       second draws of the windows with ``--seed 2``   release run, ``make signoff``  ``make drc-seed-irf_top``,
-                on the release layouts (Sign-off runs,          at commit cfdbd06              ``drc-seed-irf_slice``
-                section 3)
-==============  ==============================================  =============================  ===========================
+=========================  ==============================================  ======================
+run                        record                                          target
+=========================  ==============================================  ======================
+top layout                 the routed top after its hold ECO at a 12.0 ps  ``make top``
+                           margin, with its floorplan, area and scan
+                           chain reports (900 MHz closure, sections 3
+                           and 4)
+slice layout               the routed slice closed at 900 MHz, with its    ``make slice``
+                           scan chain report (900 MHz closure, section 3)
+slice sign-off             the whole sign-off run of the slice at          ``make signoff``
+                           800 MHz
+slice sign-off at 900 MHz  the whole sign-off run of the slice at          ``make signoff``
+                           900 MHz
+top sign-off               the whole sign-off run of the top at 800 MHz    ``make signoff``
+top sign-off at 900 MHz    the whole sign-off run of the top at 900 MHz    ``make signoff``
+flat run                   flat timing of both levels at both grades       ``make flat-timing``
+                           (900 MHz closure, section 5)
+hold gap                   hold of the flow against sign-off at FF on the  ``make hold-gap-top``
+                           final top (900 MHz closure, section 4)
+=========================  ==============================================  ======================
