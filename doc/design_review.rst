@@ -12,11 +12,10 @@ reported each fault with its failing case. Findings R1 to R21 come from that
 review and S1 to S4 from a second review of the plan. G1 to G4 come from the
 review of the plan for the 900 MHz grade. Every finding has a covering test
 or run, listed below with the fix or the reason for none. R1 to S4 have all
-been run at least once; the run records in runs/ give the results. The
-900 MHz sign-off that covers G1 to G4 follows the layouts closed at
-900 MHz. On the release layouts its slack checks of both levels and the
-top's ``sdc`` check have been run and passed, as the 900 MHz budget
-readings record gives.
+been run at least once; the run records in runs/ give the results. G1
+to G4 are covered by the whole 900 MHz sign-off runs of both levels on the
+layouts closed at 900 MHz, which passed (Sign-off runs, sections 1 and 2),
+and by the flat timing script at both grades (900 MHz closure, section 5).
 
 ====  ========================================  ========  ========================================  ==================================
 ref   failing case                              severity  fix                                       covered by

@@ -100,7 +100,7 @@ router's warning STA-3793 on the tied ``scan_en`` pins of the slice
 models, which is therefore accepted.
 
 ``make handoff`` ran after the release run (``make signoff`` at commit
-cfdbd06, Sign-off runs, section 1), in the same clone and build folder,
+cfdbd06, Sign-off runs, section 4), in the same clone and build folder,
 and wrote and checked the twelve SDC files on the release databases. All
 passed. The worst port slacks with the project SDC and with the plain SDC
 are listed below, in ps, with the largest difference at any port.
