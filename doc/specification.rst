@@ -737,4 +737,8 @@ The levers are taken in the order below.
    (section 12).
 
 The loop stays one cycle long, and the same-cycle bypass and the
-one-cycle stall are kept.
+one-cycle stall are kept. On the layout closed at 900 MHz, laid out with
+the grade's period from synthesis on, the loop keeps +80.9 ps on its worst
+path, above the 76 ps reserve, so none of the levers above was taken by
+hand: the flow's own repair chose the sizes and Vt of the loop's cells
+(900 MHz closure, section 5).
