@@ -32,8 +32,7 @@ Some items stay open. Two control mutants of the top survive its
 testbench, and the top holds about twice the cells that the specification
 estimated. DRC, LVS, IR drop and the corners are checked in part, and
 sign-off does not check the skew between the clock pins or the switching
-of ``scan_en``. The scan shift simulation and the reset check were not
-run on these layouts. Section 10 lists these items. Each figure below
+of ``scan_en``. Section 10 lists these items. Each figure below
 names the run that gave it, and section 11 lists the runs.
 
 2 Outline
@@ -409,9 +408,9 @@ armed injection are cleared only by the AXI reset. Operations in flight
 at a core reset are cancelled, and their writes may or may not reach the
 file (the interface, section 7.1).
 
-The reset check, which looks for unknown control outputs after either
-reset on the RTL and on the synthesized and routed top, was not run on
-the layouts closed at 900 MHz (section 10).
+The reset check looks for unknown control outputs after either reset on
+the RTL and on the synthesized and routed top. In the release run of
+release 1.1 it found none (``make reset-xcheck``).
 
 7 Scan
 ======
@@ -474,8 +473,9 @@ the flow. The flow reads the functional constraints at 900 MHz with
 its ECO stage reports +51.6 ps of setup at SS and +12.0 ps of hold at FF
 over all paths.
 
-The scan shift simulation of the routed netlists was not run on the
-layouts closed at 900 MHz (section 10).
+The scan shift simulation of the routed netlists passed all 4 chains of
+the slice and all 39 chains of the top in the release run of release 1.1
+(``make scan-sim``).
 
 8 Power
 =======
@@ -654,17 +654,15 @@ skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``  
                                       5.3.
 ``scan_en`` switching    not checked  The change of ``scan_en`` between shift     top layout
                                       and capture is timed by the flow alone.
-scan shift and resets    not checked  The scan shift simulation of the routed
-                                      netlists and the reset check were not run
-                                      on the layouts closed at 900 MHz.
 DRC                      partial      The deck ran on 177 of the 882 windows of   top sign-off,
                                       the top and on 36 of the 90 windows of the  slice sign-off, at
                                       slice, in each run. The 315,350 markers of  both grades
                                       the top, in 16 rules, and the 15,115 of
                                       the slice, in 10 rules, lie in rules that
                                       stock blocks break too, and are not
-                                      judged. No second draw of the windows was
-                                      made on these layouts.
+                                      judged. A second draw (``--seed 2``)
+                                      passed at both levels (Sign-off runs,
+                                      section 4).
 LVS                      partial      Sign-off's ``lvs`` check traces the GDS's   top sign-off,
                                       metal and vias to the cells' pins and       slice sign-off, at
                                       extracts no device. At the top the slices   both grades
@@ -687,7 +685,9 @@ margin of 12.0 ps (section 5.6).
 =======
 
 The figures above come from the recording runs of the layouts closed at
-900 MHz, listed below with their records and targets. Each whole sign-off
+900 MHz, listed below with their records and targets. The release run of
+release 1.1 (``make signoff`` at commit 254e28a, Sign-off runs, section 1)
+rebuilt the same layouts and gave the same figures. Each whole sign-off
 run checks one level at one grade, and ``make signoff`` runs all four.
 
 =========================  ==============================================  ======================

@@ -219,7 +219,7 @@ it left this end alone. It now runs the flat analysis at FF in both modes
 on the routed top (``FLAT_HOLD_LIMIT``), reads the hold ends of the top's
 registers that it lists, and judges every end by the lower of the two
 slacks. The margin covers the flow's extraction, measured against sign-off
-by ``make hold-gap-top`` (Sign-off runs, section 5): the flow reads up to
+by ``make hold-gap-top`` (Sign-off runs, section 6): the flow reads up to
 7.2 ps more hold than sign-off on the 4,358 top ends under 30 ps at FF,
 so the margin is 7.5 ps. Scan links are mended on the SI pin alone, which
 leaves the functional D path as it was. After the route the stage runs the
@@ -246,7 +246,7 @@ The least setup slack at SS on a mended end is +112.0 ps
 (``u_issue.src_valid[19]``).
 
 ``make flat-timing`` in the release run (``make signoff`` at commit
-cfdbd06, Sign-off runs, section 4) passes on the mended top. Its slacks
+cfdbd06, Sign-off runs, section 5) passes on the mended top. Its slacks
 are listed below, in ps.
 
 ======  ======  =======  =========  =====  ========

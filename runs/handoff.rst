@@ -100,7 +100,7 @@ router's warning STA-3793 on the tied ``scan_en`` pins of the slice
 models, which is therefore accepted.
 
 ``make handoff`` ran after the release run (``make signoff`` at commit
-cfdbd06, Sign-off runs, section 4), in the same clone and build folder,
+cfdbd06, Sign-off runs, section 5), in the same clone and build folder,
 and wrote and checked the twelve SDC files on the release databases. All
 passed. The worst port slacks with the project SDC and with the plain SDC
 are listed below, in ps, with the largest difference at any port.
@@ -292,3 +292,13 @@ input check alone failed on the 32 missing sign-off reports of both
 grades, as it must. The 900 MHz figures above come from the release
 layouts, which were closed at 800 MHz, and not from a layout closed at
 900 MHz.
+
+7.4 Set of release 1.1
+----------------------
+
+The hand-off set of release 1.1 was built by ``make handoff`` after the
+release run (``make signoff`` at commit 254e28a, Sign-off runs, section
+1), in the same clone and build folder, in 186 s: 105 files listed in
+SHA256SUMS. All 24 plain SDC files passed their check, with a largest
+port difference of 0.0059 ps, and ``make handoff-selftest`` passed on the
+same build.

@@ -98,7 +98,7 @@ drawn from the RTL, and no separate proof was run.
 ======
 
 The verdicts come from the three runs below. The first is the whole sign-off
-of the top (Sign-off runs, section 7.2), made by ``signoff run
+of the top (Sign-off runs, section 8.2), made by ``signoff run
 signoff/irf_top.toml --record``. The second was made for this record by
 ``signoff run signoff/irf_top.toml --only bench,mutants -j 4 --out
 build/h_mutants/top``, with the testbench unchanged.
@@ -112,7 +112,7 @@ release run        ``build/signoff/irf_top``  survived  survived  8 of 8 pass
 =================  =========================  ========  ========  ===========
 
 The release run is the top's whole sign-off within ``make signoff`` at
-commit cfdbd06 (Sign-off runs, section 4), which drew the same mutants.
+commit cfdbd06 (Sign-off runs, section 5), which drew the same mutants.
 The recording runs of release 1.1 at 800 and 900 MHz (Sign-off runs,
 section 2) drew the same mutants on the same RTL and testbench, and the
 same two survived (18 of 20 control mutants caught in each).

@@ -6,8 +6,156 @@
 Sign-off runs
 =========================
 
-1 Release run
-=============
+1 Release 1.1 run
+=================
+
+``make signoff`` ran in a fresh clone of commit 254e28a, placed beside
+the locked limits so that the lock check compares them, with an empty
+build folder, in 6,394 s (107 minutes) on 15 cores. It built both levels
+from the RTL to GDS, ran the whole sign-off of each level at both grades
+as release runs (``--release``), each level's two grades side by side,
+and then the project's own checks. Every step passed. Its summary is
+quoted below.
+
+::
+
+   signoff-build-slice      pass        114 s
+   signoff-build-top        pass        578 s
+   signoff-run-slices       pass       2283 s
+   signoff-run-tops         pass       3295 s
+   floorplan-slice-final    pass          0 s
+   floorplan-top-final      pass          1 s
+   cell-count               pass          1 s
+   cell-account-top         pass         12 s
+   flat-timing              pass         87 s
+   hold-gap-top             pass         11 s
+   scan-sim                 pass          7 s
+   reset-xcheck             pass          4 s
+   ir-maps                  pass          1 s
+   total                               6394 s
+   0 failed
+
+The verdicts of the four release runs are quoted below. In each, the lock
+check compared the project with the locked limits, testbench and model,
+and the record check compared the run's figures with runs/signoff.csv.
+
+::
+
+   SIGNOFF PASS irf_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_slice_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS irf_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of the release runs equals that of the recording runs
+(section 2), and the release build's routed DEF files of both levels, the
+top's after its ECO included, are the same files as those of the working
+tree's build. The project's own checks gave the figures below.
+
+==============================  ============================================
+check                           result
+==============================  ============================================
+flat timing, func and shift     800 MHz: setup +162.2 ps at SS, hold +10.6 ps
+                                at FF. 900 MHz: setup +74.6 ps, hold
+                                +10.6 ps. Every slice port register within
+                                40.9 ps of the top's mean (windows 62.5 and
+                                55.55 ps)
+end to end at 900 MHz           ``par_err`` +105.9 ps, broadcast +86.2 ps at
+                                SS
+floorplan and scan, both        passed at both levels
+cells and SLVT                  248,977 placed; SLVT 0.0%, 7.7%, 1.1% in all
+hold gap, flow to sign-off      10.0 ps at most, against the 12.0 ps margin
+scan shift                      4 slice chains and 39 top chains pass
+reset X check                   RTL, netlist and routed top, no unknown
+IR maps, 900 MHz                slice 0.32% (VDD), 0.30% (VSS); top 0.49%
+                                (VDD), 0.43% (VSS)
+==============================  ============================================
+
+``make handoff`` then ran in the same clone and build folder
+(runs/handoff.rst, section 7).
+
+2 Recording runs
+================
+
+The four whole sign-off runs of release 1.1 were first made with
+``--record`` in the working tree of commit 857bf35, on the layouts closed
+at 900 MHz (900 MHz closure record), with the locked limits beside the
+project, so that the lock check compared them. Each level's two grades ran
+side by side with four jobs each. Their verdicts are quoted below, and
+runs/signoff.csv holds their figures, which commit 254e28a added.
+
+::
+
+   SIGNOFF PASS irf_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_slice_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS irf_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures of the four runs are listed below, from each run's
+report.json.
+
+==============================  ============  ============  ============  ============
+figure                          slice 800     slice 900     top 800       top 900
+==============================  ============  ============  ============  ============
+setup at SS, ps                 +131.8        +62.8         +142.7        +66.0
+hold at FF, ps                  +14.0         +14.0         +8.9          +8.9
+shift setup at SS, ns           +7.26         +7.26         +7.39         +7.39
+power, mW                       7.96          8.94          79.5          89.2
+static IR drop                  0.28%         0.32%         0.44%         0.49%
+die area, um2                   7,656.8       7,656.8       86,792.2      86,792.2
+placed cells                    26,555        26,555        36,537        36,537
+cell area, utilization          3,749.8 um2,  same          4,603.3 um2,  same
+                                51.4%                       76.7%
+coverage, lines and branches    100%, 100%    100%, 100%    100%, 100%    100%, 100%
+mutants, all and control        30/30, 20/20  30/30, 20/20  30/30, 18/20  30/30, 18/20
+DRC, router violations          0, 0          0, 0          0, 0          0, 0
+==============================  ============  ============  ============  ============
+
+The top's power counts each slice with the power of its own run at the
+same grade. Both top runs side by side peaked at 22.8 GB of memory.
+
+3 Hold of the flow against sign-off
+===================================
+
+``make hold-gap-top`` compared the flow's hold at FF with the tables of
+the top's 900 MHz slack run on the final layout (g900-2), which has the
+same hold as the whole runs. Its summary is quoted below.
+
+::
+
+   ends under 30 ps at sign-off and timed by both: 4063
+   gap, flow minus sign-off, ps: min -8.4  median +0.4  max +10.0
+     flow slack under, ps   ends  largest gap
+                       10      0         none
+                       15    162         +4.7
+                       20   1208         +6.6
+                       30   3780         +8.2
+   worst end at sign-off: u_bypass_ctrl.rd_addr[9]$_DFF_P_/SI 8.9 ps (flow 13.4 ps)
+
+The largest gap, 10.0 ps, lies inside the ECO's margin of 12.0 ps, which
+the 900 MHz closure record derives from the first 900 MHz layout (9.8 ps
+plus 2.1 ps). The largest gaps sit on the long wires from the north strip
+to ``u_slice_7``.
+
+4 DRC windows, second draw
+==========================
+
+On a die of this size the deck runs on a sample of windows. ``make
+drc-seed-irf_slice`` and ``make drc-seed-irf_top`` ran it on another draw
+(``--seed 2``) of the layouts closed at 900 MHz, in the working tree's
+build folder with three jobs each, and both passed. With the draw of each
+whole run, at most 72 of the slice's 90 windows and 354 of the top's 882
+were run.
+
+===========================  ====================  ====================
+figure                       slice, ``--seed 2``   top, ``--seed 2``
+===========================  ====================  ====================
+windows run                  36 of 90              177 of 882
+verdict of the drc check     PASS, 3 of 3 items    PASS, 3 of 3 items
+markers in unjudged rules    15,792 in 10 rules    313,118 in 16 rules
+===========================  ====================  ====================
+
+5 Release 1.0 run
+=================
 
 ``make signoff`` ran on a fresh clone of commit cfdbd06 with an empty
 build folder, in 4,970 s (83 minutes) with eight cores for each layout
@@ -81,8 +229,8 @@ reset X check                   RTL and netlist, no unknown after its rule
 IR maps                         slice 0.26%, top 0.36% (VDD), 0.34% (VSS)
 ==============================  ============================================
 
-2 Hold of the flow against sign-off
-===================================
+6 Hold of the flow against sign-off, release 1.0
+=================================================
 
 ``make hold-gap-top`` times the routed top as its ECO stage does and
 compares each end's hold slack at FF with the top's whole sign-off run.
@@ -111,8 +259,8 @@ sign-off is +6.1 ps. The larger gaps sit on long paths into
 ``make hold-gap-selftest`` shows that an unparsed slack and a missing
 sign-off table fail.
 
-3 DRC windows, second draw
-==========================
+7 DRC windows, second draw, release 1.0
+=======================================
 
 On a die of this size the deck runs on a sample of windows. ``make
 drc-seed-irf_top`` ran it on another draw (``--seed 2``) of the release
@@ -135,10 +283,10 @@ windows, so the rest of the die was not run.
 slice and passed as well, on 36 of the slice's 90 windows, with 16,799
 markers in 10 unjudged rules against 17,348 in the whole run's draw.
 
-4 Earlier whole runs
+8 Earlier whole runs
 ====================
 
-4.1 Slice
+8.1 Slice
 ---------
 
 The whole sign-off of ``irf_slice`` (``signoff run signoff/irf_slice.toml
@@ -191,7 +339,7 @@ the interface does. The model was corrected and the run above followed.
 The deck ran on 36 of the die's 90 windows, as it does for a die of this
 size, and another draw of windows (``--seed 2``) passed too.
 
-4.2 Top
+8.2 Top
 -------
 
 The whole sign-off of ``irf_top`` (``signoff run signoff/irf_top.toml
