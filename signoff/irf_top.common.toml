@@ -1,22 +1,16 @@
 # ----------------------------------------------------------------------
-# irf_top.common.toml: the top level's settings shared by both grades
+# irf_top.common.toml: top level settings of every grade and release
 # ----------------------------------------------------------------------
 
-# One routed layout of the top is signed off at 800 MHz (irf_top) and at
-# 900 MHz (irf_top_900). Each grade's file includes this one and adds its
-# limits, the slice's run of the same grade, its modes and the budgets
-# that follow the period.
+# The routed top is signed off at 800 MHz and at 900 MHz, as released
+# (irf_top, irf_top_900) and after the release 1.2 ECO (irf_top_eco,
+# irf_top_eco_900). Each configuration names its design and layout, and
+# includes its limits, this file and the file of its grade.
 
-design   = "design.json"
 patience = 3
 
 # axi_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/irf_top/1_synth.v"
-def   = "build/irf_top/final.def"
-gds   = "build/irf_top/final.gds"
 
 # ----------------------------------------------------------------------
 # Resets

@@ -2,56 +2,12 @@
 # irf_top.toml: sign-off configuration of the top level, 800 MHz
 # ----------------------------------------------------------------------
 
-include = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml"]
+include = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml",
+           "signoff/irf_top.grade_800.toml"]
 
-# ----------------------------------------------------------------------
-# Hardened slice
-# ----------------------------------------------------------------------
+design = "design.json"
 
-[[macro]]
-name = "irf_slice"
-lef  = "build/irf_slice/views/irf_slice.lef"
-gds  = "build/irf_slice/final.gds"
-lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_slice/views/irf_slice_TT.lib", fast = "build/irf_slice/views/irf_slice_FF.lib" }
-report = "build/signoff/irf_slice/report.json"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-# Without CLK_PERIOD_PS the constraints give the 800 MHz grade.
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/irf_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/irf_top_shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Functional ports in shift mode
-# ----------------------------------------------------------------------
-
-# functional ports in shift mode, as in func
-[[timing.port]]
-name      = "res_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.560]
-
-[[timing.port]]
-name      = "opd_*"
-modes     = ["shift"]
-output_ns = [0.0, 0.500]
-
-[[timing.port]]
-name      = "grp_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.625]
-output_ns = [0.0, 0.690]
-
-[[timing.port]]
-name      = "s_axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 1.000]
-output_ns = [0.0, 1.000]
+[files]
+synth = "build/irf_top/1_synth.v"
+def   = "build/irf_top/final.def"
+gds   = "build/irf_top/final.gds"

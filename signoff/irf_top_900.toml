@@ -2,69 +2,12 @@
 # irf_top_900.toml: sign-off configuration of the top level, 900 MHz
 # ----------------------------------------------------------------------
 
-include = ["signoff/irf_top_900.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml"]
+include = ["signoff/irf_top_900.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml",
+           "signoff/irf_top.grade_900.toml"]
 
-# ----------------------------------------------------------------------
-# Hardened slice
-# ----------------------------------------------------------------------
+design = "design.json"
 
-# The slice's 900 MHz run is named for the levels check.
-
-[[macro]]
-name = "irf_slice"
-lef  = "build/irf_slice/views/irf_slice.lef"
-gds  = "build/irf_slice/final.gds"
-lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_slice/views/irf_slice_TT.lib", fast = "build/irf_slice/views/irf_slice_FF.lib" }
-report = "build/signoff/irf_slice_900/report.json"
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-# The workload runs clk at the grade's period (the bench's period_ns).
-[power]
-workload = "test=workload +period_ns=1.111"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-# The same constraints, at the 900 MHz grade's period.
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/irf_top_func.sdc"]
-vars = { CLK_PERIOD_PS = "1111" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/irf_top_shift.sdc"]
-vars = { CLK_PERIOD_PS = "1111" }
-
-# ----------------------------------------------------------------------
-# Functional ports in shift mode
-# ----------------------------------------------------------------------
-
-# functional ports in shift mode, as in func: the shares of 1,111 ps
-# and 2,222 ps, in ns, since a share here would count from the tester clock
-[[timing.port]]
-name      = "res_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.4977]
-
-[[timing.port]]
-name      = "opd_*"
-modes     = ["shift"]
-output_ns = [0.0, 0.4444]
-
-[[timing.port]]
-name      = "grp_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.5555]
-output_ns = [0.0, 0.6132]
-
-[[timing.port]]
-name      = "s_axi_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.8888]
-output_ns = [0.0, 0.8888]
+[files]
+synth = "build/irf_top/1_synth.v"
+def   = "build/irf_top/final.def"
+gds   = "build/irf_top/final.gds"
