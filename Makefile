@@ -55,13 +55,14 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------
 
-# $(1) level, $(2) sources, $(3) black boxes, $(4) their Liberty views
+# $(1) level, $(2) sources, $(3) black boxes, $(4) their Liberty views,
+# $(5) build folder where it is not the level's
 define synthesis
-build/$(1)$(TRIAL)/1_synth.hash: FORCE | kit
+build/$(or $(5),$(1))$(TRIAL)/1_synth.hash: FORCE | kit
 	@mkdir -p $$(@D)
 	@$$(call stamp,$(2) tools/synth.tcl constraints/$(1)_func.sdc $$(LIB_SS) $$(wildcard $(4)),$$(SYNTH) $(ENTRIES) $$(GRADE_ENV))
 
-build/$(1)$(TRIAL)/1_synth.v: build/$(1)$(TRIAL)/1_synth.hash
+build/$(or $(5),$(1))$(TRIAL)/1_synth.v: build/$(or $(5),$(1))$(TRIAL)/1_synth.hash
 	@mkdir -p $$(@D)/logs
 	$$(GRADE_ENV) DESIGN=$(1) RESULTS_DIR=$$(@D) RTL_FILES="$(2)" SDC_FILE=constraints/$(1)_func.sdc \
 	BLACKBOXES="$(3)" MACRO_LIB_FILES="$(4)" IRF_ENTRIES="$(ENTRIES)" \
@@ -217,4 +218,5 @@ clean: clean-slice clean-top
 
 include tests/tests.mk
 include tests/sim.mk
+include flow/eco.mk
 include flow/handoff.mk

@@ -100,6 +100,8 @@ SIGNOFF_SLICE_OUT     = build/signoff/irf_slice
 SIGNOFF_TOP_OUT       = build/signoff/irf_top
 SIGNOFF_SLICE_900_OUT = build/signoff/irf_slice_900
 SIGNOFF_TOP_900_OUT   = build/signoff/irf_top_900
+SIGNOFF_ECO_OUT       = build/signoff/irf_top_eco
+SIGNOFF_ECO_900_OUT   = build/signoff/irf_top_eco_900
 IR_MAPS               = build/ir_maps
 
 .PHONY: ir-maps ir-maps-selftest
@@ -163,7 +165,9 @@ views-top: $(TOP_SLOW_VIEW)
 # the top's set holds the flat timing reports too. ASAP7 has one set of
 # extraction rules, so one SPEF serves every corner. Sign-off, flat timing
 # and the IR maps are not run from here. make signoff leaves them, and the
-# set fails without them.
+# set fails without them. The top of the set is the top after the release
+# 1.2 ECO, under the name irf_top, with its checks from the ECO's run
+# folder.
 HANDOFF         = build/handoff
 HANDOFF_WORK    = build/handoff_sdc
 HANDOFF_MODES   = func shift
@@ -178,15 +182,21 @@ HANDOFF_LEVELS  = irf_slice irf_top
 handoff_env_800 = env -u CLK_PERIOD_PS
 handoff_env_900 = env CLK_PERIOD_PS=1111
 
-# what the SDC step of each level reads
-handoff_db_irf_slice = build/irf_slice/11_finish.odb
-handoff_db_irf_top   = build/irf_top/12_eco.odb $(SLICE_SLOW_VIEW)
+# build folder of each level, and what its SDC step reads
+handoff_build_irf_slice = build/irf_slice
+handoff_build_irf_top   = $(ECO_TOP)
+handoff_db_irf_slice    = build/irf_slice/11_finish.odb
+handoff_db_irf_top      = $(ECO_TOP)/12_eco.odb $(SLICE_SLOW_VIEW)
 
 # sign-off runs of each level and grade
 handoff_signoff_irf_slice_800 = $(SIGNOFF_SLICE_OUT)
 handoff_signoff_irf_slice_900 = $(SIGNOFF_SLICE_900_OUT)
-handoff_signoff_irf_top_800   = $(SIGNOFF_TOP_OUT)
-handoff_signoff_irf_top_900   = $(SIGNOFF_TOP_900_OUT)
+handoff_signoff_irf_top_800   = $(SIGNOFF_ECO_OUT)
+handoff_signoff_irf_top_900   = $(SIGNOFF_ECO_900_OUT)
+
+# IR maps of both levels and the top's flat timing, from the ECO's folder
+HANDOFF_IR_MAPS  = $(ECO_TREE)/$(IR_MAPS)
+HANDOFF_FLAT_DIR = $(ECO_TREE)/$(FLAT_DIR)
 
 # ----------------------------------------------------------------------
 # Plain SDC and its check
@@ -199,7 +209,7 @@ handoff_signoff_irf_top_900   = $(SIGNOFF_TOP_900_OUT)
 handoff_step = $(handoff_env_$(word 3,$(subst _, ,$(3)))) \
   HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(word 1,$(subst _, ,$(3))) \
   HANDOFF_CORNER=$(word 2,$(subst _, ,$(3))) HANDOFF_GRADE=$(word 3,$(subst _, ,$(3))) HANDOFF_DIR=$(HANDOFF_WORK) \
-  $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
+  HANDOFF_DB=$(handoff_build_$(2))/final.odb $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
   { grep 'HANDOFF FAIL' $(HANDOFF_WORK)/$(2)_$(3).$(1).log || tail -20 $(HANDOFF_WORK)/$(2)_$(3).$(1).log; exit 1; }
 
 # $(1) level
@@ -230,17 +240,17 @@ handoff-sdc: $(HANDOFF_CHECKS)
 
 # source:name pairs of a level's set, first those that the layout and the
 # SDC step make, then those of sign-off, flat timing and the IR maps
-handoff_built = build/$(1)/final.gds:$(1).gds build/$(1)/final.odb:$(1).odb \
-  $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).spef,build/$(1)/views/$(view):$(view)) \
+handoff_built = $(handoff_build_$(1))/final.gds:$(1).gds $(handoff_build_$(1))/final.odb:$(1).odb \
+  $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).spef,$(handoff_build_$(1))/views/$(view):$(view)) \
   $(foreach name,$(HANDOFF_NAMES),$(HANDOFF_WORK)/$(1)_$(name).sdc:sdc/$(1)_$(name).sdc \
     $(HANDOFF_WORK)/$(1)_$(name).check:sdc/$(1)_$(name).check)
 
 handoff_reports = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF, \
     $(foreach check,setup hold, \
       $(handoff_signoff_$(1)_$(grade))/timing/$(mode)/$(corner)/$(check).rpt:timing/$(mode)_$(corner)_$(grade)_$(check).rpt)))) \
-  $(foreach rail,VDD VSS,$(IR_MAPS)/$(1)_$(rail).png:ir/$(1)_$(rail).png) \
-  $(if $(filter irf_top,$(1)),$(FLAT_DIR)/summary.rpt:timing/flat_summary.rpt \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).rpt:timing/flat_$(mode)_$(corner).rpt)))
+  $(foreach rail,VDD VSS,$(HANDOFF_IR_MAPS)/$(1)_$(rail).png:ir/$(1)_$(rail).png) \
+  $(if $(filter irf_top,$(1)),$(HANDOFF_FLAT_DIR)/summary.rpt:timing/flat_summary.rpt \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_FLAT_DIR)/$(mode)_$(corner).rpt:timing/flat_$(mode)_$(corner).rpt)))
 
 # Every input must be there, and a report written before the level's
 # database belongs to another layout.
@@ -251,8 +261,8 @@ define handoff_inputs
 	  [ -s $${pair%%:*} ] || { echo "HANDOFF FAIL: $${pair%%:*} is missing"; status=1; }; \
 	done; \
 	for pair in $(call handoff_reports,$(level)); do \
-	  [ ! -e $${pair%%:*} ] || [ $${pair%%:*} -nt build/$(level)/final.odb ] || \
-	    { echo "HANDOFF FAIL: $${pair%%:*} is older than build/$(level)/final.odb"; status=1; }; \
+	  [ ! -e $${pair%%:*} ] || [ $${pair%%:*} -nt $(handoff_build_$(level))/final.odb ] || \
+	    { echo "HANDOFF FAIL: $${pair%%:*} is older than $(handoff_build_$(level))/final.odb"; status=1; }; \
 	done;) \
 	[ $$status -eq 0 ] || { echo "HANDOFF FAIL: make signoff leaves the reports and maps of the present layout"; exit 1; }
 endef
@@ -267,7 +277,7 @@ define handoff_set
 	@echo "hand-off set: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in SHA256SUMS"
 endef
 
-handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) build/irf_top/final.gds $(TOP_SLOW_VIEW) handoff-sdc
+handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) gds-eco views-eco handoff-sdc
 	$(handoff_inputs)
 	$(handoff_set)
 
@@ -330,15 +340,16 @@ handoff-selftest: | kit
 # Full sign-off
 # ----------------------------------------------------------------------
 
-# Both levels are built to GDS, the slice first, and the run stops if
-# either build fails. Each level is then signed off at both grades, the
-# slice's run of a grade ahead of the top's, which names it. Every check
-# after the build runs, so that one failure does not hide another, and
-# the target fails if any of them fails.
-SIGNOFF_BUILD  = signoff-build-slice signoff-build-top
-SIGNOFF_CHECKS = signoff-run-slices signoff-run-tops \
-                 floorplan-slice-final floorplan-top-final cell-count cell-account-top flat-timing \
-                 hold-gap-top scan-sim reset-xcheck ir-maps
+# Both levels are built to GDS as released, the slice first, and the
+# release 1.2 ECO is applied to the routed top. The run stops if any of
+# the three builds fails. The slice and the ECO'd top are then signed off
+# at both grades, the slice's run of a grade ahead of the top's, which
+# names it. Every check after the build runs, so that one failure does
+# not hide another, and the target fails if any of them fails. The ECO'd
+# top's own checks run in the ECO's folder.
+SIGNOFF_BUILD  = signoff-build-slice signoff-build-top signoff-build-eco
+SIGNOFF_CHECKS = signoff-run-slices signoff-run-ecos floorplan-slice-final scan-sim-slice \
+                 $(addprefix eco-,$(ECO_CHECKS))
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -347,6 +358,7 @@ DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff-build-slice: views-slice gds-slice
 signoff-build-top: gds-top
+signoff-build-eco: gds-eco views-eco
 
 # A full run ends in SIGNOFF PASS, and any other verdict fails. The
 # default is a release run, whose figures must lie near the committed
@@ -373,15 +385,27 @@ signoff-run-top-900:
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT))
 
+signoff-run-eco: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_top_eco.toml,$(SIGNOFF_ECO_OUT))
+
+signoff-run-eco-900: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_top_eco_900.toml,$(SIGNOFF_ECO_900_OUT))
+
 # The two grades of a level run side by side, with half the jobs each.
 # Both always finish, and either failing fails the step.
-.PHONY: signoff-run-slices signoff-run-tops
+.PHONY: signoff-run-slices signoff-run-tops signoff-run-ecos
 signoff-run-slices:
 	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-slice-900 \
 	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 signoff-run-tops:
 	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-top-900 \
+	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
+
+signoff-run-ecos:
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-eco signoff-run-eco-900 \
 	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 floorplan-slice-final:

@@ -7,9 +7,9 @@ include tools/lec.mk
 SIGNOFF = signoff
 
 # Steps of make test, in order. The run stops at the first failure.
-TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 test-entries \
-             ci-flow lec-slice early-slice early-top early-slice-900 early-top-900 floorplan-slice \
-             floorplan-selftest
+TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 eco-src-selftest \
+             signoff-top-eco signoff-top-eco-900 test-entries ci-flow lec-slice early-slice early-top \
+             early-slice-900 early-top-900 floorplan-slice floorplan-selftest
 
 .PHONY: test $(TEST_STEPS)
 
@@ -51,6 +51,24 @@ signoff-top-900:
 	@mkdir -p build/signoff
 	$(call signoff_partial,signoff/irf_top_900.toml --only $(SIGNOFF_GROUPS_900) \
 	  --out build/signoff/ci-irf_top_900,build/signoff/ci-irf_top_900.log)
+
+# ----------------------------------------------------------------------
+# Release 1.2 ECO without layout
+# ----------------------------------------------------------------------
+
+# The ECO's RTL, model and bench are the patched copy. Its 900 MHz
+# grade shares them, as the 1.1 grades do.
+SIGNOFF_GROUPS_ECO = lock,design,bench
+
+signoff-top-eco: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_eco.toml --only $(SIGNOFF_GROUPS_ECO) \
+	  --out build/signoff/ci-irf_top_eco,build/signoff/ci-irf_top_eco.log)
+
+signoff-top-eco-900: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_eco_900.toml --only $(SIGNOFF_GROUPS_900) \
+	  --out build/signoff/ci-irf_top_eco_900,build/signoff/ci-irf_top_eco_900.log)
 
 # ----------------------------------------------------------------------
 # Bench at each entry count
