@@ -6,12 +6,16 @@
 Fiora-IRF design review
 =========================
 
+1 Plan reviews
+==============
+
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. Findings R1 to R21 come from that
 review and S1 to S4 from a second review of the plan. G1 to G4 come from the
-review of the plan for the 900 MHz grade. Every finding has a covering test
-or run, listed below with the fix or the reason for none. R1 to S4 have all
+review of the plan for the 900 MHz grade, and E1 to E4 from the review of
+the error log ECO of release 1.2 (section 2). Every finding has a covering
+test or run, listed with the fix or the reason for none. R1 to S4 have all
 been run at least once; the run records in runs/ give the results. G1
 to G4 are covered by the whole 900 MHz sign-off runs of both levels on the
 layouts closed at 900 MHz, which passed (Sign-off runs, sections 1 and 2),
@@ -154,3 +158,124 @@ G1 to G4 rest on readings of the release layouts at both grades, with
 sign-off's parasitics, given in the 900 MHz budget readings record. The
 S-cycle loop's new split and the budgets of ``par_err`` and the broadcast
 are set in the Fiora-IRF specification, section 13.
+
+2 Error log ECO
+===============
+
+2.1 Findings
+------------
+
+The plan of the error log ECO (Fiora-IRF specification, section 14) was
+reviewed against the released 1.1 design and its run records. The
+findings are listed below in the format of section 1. The recording
+runs of the ECO'd top cover E1 to E7: hold at FF of +9.3 ps at both
+grades, flat hold of +9.3 ps, the frozen check with its exceptions and
+goals met, and the bench's ``error_log`` run passing (Error log ECO
+runs, section 4). E8 is open.
+
+====  ========================================  ========  ========================================  ==================================
+ref   failing case                              severity  fix                                       covered by
+====  ========================================  ========  ========================================  ==================================
+E1    The plan held new ends alone to the 12    serious   Copied cones take the outputs of the      hold at FF in the ECO's sign-off
+      ps hold margin, but the ECO changes old             existing port buffers. After the route    at both grades (``irf_top_eco``,
+      ends too. ``rdata_q`` and ``rresp_q``               the top's hold step runs unchanged on     ``irf_top_eco_900``), flat timing
+      get new cones, which hold every load of             every end in ``func`` and ``shift``, at   script
+      ``s_axi_araddr``, and the old cones are             the top and flat, with its 12 ps margin.
+      swept with their hold cells.
+      ``rdata_q[16]`` gains ERR_LAST mask bit
+      0 from the log's gated flops, on the
+      crossing from ``err_mask[0]`` that had
+      the worst hold of the first routed top
+      (+1.4 ps at FF, Flat timing runs,
+      section 2). The flop after the inserted
+      scan flops gets a new scan input, the
+      log gate's load grows from 30 to 58
+      sinks, and the incremental route moves
+      neighbouring wires and clock trunks.
+      Hold at FF would fail sign-off at both
+      grades, and a cone copied from the port
+      nets would leave the ports unbuffered.
+E2    An ``except`` entry for new cells would   minor     ``clock_tree`` is kept, and ``except``    the ECO's frozen check at both
+      match nothing that the placement                    lists only the start cells that the       grades
+      comparison prints, since it reports only            sweep removes and the flops added to the
+      start cells that are removed or moved.              tree, each with its reason.
+      The plan also left ``clock_tree`` out of
+      the kept items.
+E3    The frozen write decode maps words up to  minor     Writes are mapped up to word 7. The       patched testbench, run
+      INJ_CTRL (word 6), so a write to 0x01C              bench writes 0x01C (OKAY, no effect) and  ``error_log``
+      would still get SLVERR, against the rule            0x020 (SLVERR).
+      that writes to read-only registers are
+      ignored with OKAY. The planned tests
+      only read 0x01C.
+E4    A ``nets_rerouted`` target set from       minor     The target is set from a trial            the ECO's frozen figures against
+      synthesis counts only the touched nets,             incremental route on the release 1.1      its goals
+      while sign-off counts every net whose               database.
+      wires change.
+E5    A ``cells_added`` target taken from the   minor     The target is the synthesis count with    the ECO's frozen figures against
+      patched synthesis alone (310 cells)                 an allowance taken from the trial.        its goals
+      would be missed. The setup sizing of the
+      new cells adds buffers (7 in the trial),
+      and the hold step, which runs on every
+      end with its 12 ps margin, adds delay
+      cells on old ends too (90 in the trial,
+      most on ``u_issue`` ends whose flat hold
+      stood between 10.4 and 12.0 ps before
+      the step).
+E6    The hold step inserts its delay cells     serious   The ECO stage saves every start cell      ``cells_moved`` of the ECO's
+      beside their loads before it locks the              firm, which the hold step leaves in       frozen check at both grades
+      placed cells. In the trial the new cells            place. The trial then moved none.
+      pushed 13 start cells aside by one site,
+      which the frozen placement check fails.
+E7    The widened count adder, as synthesis     minor     The ECO stage sizes the new cells alone   setup in the ECO's sign-off at
+      sized it, missed setup at SS at 1,111 ps            for setup, with every start cell held,    both grades
+      by 32 ps on the trial's routed layout               before the route (195 new cells resized
+      (``clear_q`` to ``err_count[0]``, with              and 7 buffers in the trial).
+      the log gate's branch 61 ps earlier than
+      the launching flop).
+E8    The slice's ``one_writer`` assertion      minor     The assertion must wait until reset has   open: gatesim of ``irf_top_eco``
+      judges every ``clk`` edge, but the                  acted, as sign-off's rules ask of every   and ``irf_top_eco_900``
+      slice's write port registers have no                check. The slice has no reset input, so
+      reset, so a random start can put two                this needs a slice port or the
+      enabled write ports on one entry in the             assertion's removal from the slice, and
+      first three edges. Sign-off's gate                  release 1.2 must not change the slice.
+      simulation of the ECO'd top fails from              The item is open.
+      its third random start (3 ns,
+      ``u_slice_0`` entry 24). The release 1.1
+      netlists fail in the same way from about
+      half of all random starts (23 of 40 at
+      the routed top, 10 of 20 at its
+      synthesis) and passed only on the three
+      starts that sign-off drew. In the
+      hardware such a write is harmless,
+      because an entry ORs the data of its
+      matching ports and reset makes every
+      register unwritten.
+====  ========================================  ========  ========================================  ==================================
+
+E5 to E7 were found in the trial run of the ECO on the release 1.1
+database (Error log ECO runs, section 2), before the final layout work,
+and E8 in the ECO's recording sign-off runs (Error log ECO runs,
+section 4).
+
+2.2 Parts found sound
+---------------------
+
+The review found the following parts of the plan sound:
+
+- The planned error bursts check ERR_LAST against ERR_FIRST. ERR_LAST is
+  loaded from the delivery registers, so it stays off the ``par_err``
+  path.
+- Saturation of the count is tested with an error and a clear at the same
+  edge.
+- A clear falls in every window of the timing against the core, and each
+  reset is applied in mid-traffic.
+- The top's ``clk`` chain that takes the new flops grows from 493 to about
+  521 flops, under the slice's 537.
+- The top comes to about 21,500 cells after synthesis (est.; 21,409 in
+  the recording runs), against the synthesis ceiling of 42,000 (1.5 times the top's limit of 28,000).
+- Setup at 900 MHz holds on the paths that the ECO joins. On the release
+  1.0 layout read at 900 MHz, the crossing from ``clk`` to ``axi_clk`` had
+  +671.9 ps and the AXI inputs +619.5 ps (900 MHz budget readings,
+  section 3).
+- The register names stay unchanged, so the equivalence check can match
+  the ECO's netlist to the patched synthesis register by register.

@@ -19,17 +19,24 @@ register numbers are 7 bits wide. The ports are given in the Fiora-IRF
 interface, section 3, the budgets of both grades in section 3.2 below,
 and the floorplan in the Fiora-IRF specification, section 8.
 
-The block is signed off at both levels and both grades. Both levels were
-laid out again from the RTL with the flow at the 900 MHz period (900 MHz
-closure, section 3). Each of the four whole sign-off runs, one for each
-level and grade, gave SIGNOFF PASS, and flat timing of the two levels
-passed at both grades. Leaving aside the slices, taps, decap and filler,
-the top holds 36,537 cells with 4,603.3 um2 of area. Its utilization with
-the slices is 76.7%, and its layout has no DRC marker in the judged rules
-and no router violation (top sign-off).
+These notes describe release 1.2, whose top is the release 1.1 top
+changed by the error log ECO (16-bit ERR_COUNT, ERR_LAST at 0x01C; the
+Fiora-IRF specification, section 14). Both levels were laid out from the
+RTL with the flow at the 900 MHz period (900 MHz closure, section 3), and
+the ECO changed only cells and wires of the top beside its error log and
+AXI slave, with no start cell moved. The slice's two whole sign-off runs
+of release 1.1 gave SIGNOFF PASS. The ECO'd top passes every check of its
+whole sign-off at both grades but gate simulation, which fails from one
+random start on an assertion inside the slice and is open (section 10),
+and flat timing of the two levels passes at both grades. Leaving aside
+the slices, taps, decap and filler, the ECO'd top holds 36,857 cells with
+4,637.3 um2 of area (36,537 and 4,603.3 um2 in release 1.1). Its
+utilization with the slices is 76.8%, and its layout has no DRC marker in
+the judged rules and no router violation (top sign-off).
 
-Some items stay open. Two control mutants of the top survive its
-testbench, and the top holds about twice the cells that the specification
+Some items stay open. Three control mutants of the top survive its
+testbench, gate simulation of the ECO'd top fails from one random start,
+and the top holds about twice the cells that the specification
 estimated. DRC, LVS, IR drop and the corners are checked in part, and
 sign-off does not check the skew between the clock pins or the switching
 of ``scan_en``. Section 10 lists these items. Each figure below
@@ -259,9 +266,13 @@ pin (top sign-off). They do not depend on the grade.
 ===========  ========  ========  ========
 clock        SS        TT        FF
 ===========  ========  ========  ========
-``clk``      469.4 ps  350.7 ps  283.1 ps
-``axi_clk``  489.2 ps  358.4 ps  286.2 ps
+``clk``      470.2 ps  351.3 ps  283.7 ps
+``axi_clk``  491.8 ps  360.2 ps  287.5 ps
 ===========  ========  ========  ========
+
+These are the arrivals of the ECO'd top of release 1.2. The ECO moved
+them by at most 2.6 ps from release 1.1 (469.4, 350.7 and 283.1 ps for
+``clk``, 489.2, 358.4 and 286.2 ps for ``axi_clk``).
 
 Every port has a minimum input and output delay of 0 ps against the same
 mean arrival. The 700 ``clk`` port registers lie within 20.6 ps of
@@ -324,10 +335,10 @@ run             grade    setup, SS   hold, FF    setup, shift, SS
 ==============  =======  ==========  ==========  ===================
 slice sign-off  800 MHz  +131.8 ps   +14.0 ps    +7,261.2 ps
 slice sign-off  900 MHz  +62.8 ps    +14.0 ps    +7,261.2 ps
-top sign-off    800 MHz  +142.7 ps   +8.9 ps     +7,387.0 ps
-top sign-off    900 MHz  +66.0 ps    +8.9 ps     +7,387.0 ps
-flat run        800 MHz  +162.2 ps   +10.6 ps    +7,293.0 ps
-flat run        900 MHz  +74.6 ps    +10.6 ps    +7,293.0 ps
+top sign-off    800 MHz  +142.7 ps   +9.3 ps     +7,387.6 ps
+top sign-off    900 MHz  +65.9 ps    +9.3 ps     +7,387.6 ps
+flat run        800 MHz  +160.2 ps   +9.3 ps     +7,291.2 ps
+flat run        900 MHz  +75.1 ps    +9.3 ps     +7,291.2 ps
 ==============  =======  ==========  ==========  ===================
 
 At both grades the worst path of the slice is the ``par_err[9]``
@@ -340,9 +351,13 @@ input into the stage 1 registers of ``u_slice_0``.
 
 The least hold of the flat run, in both modes and at both grades, lies on
 ``res_data[351]`` into the stage 1 register ``u_bypass.stage1[47]`` of
-``u_slice_3``, with +10.6 ps. The slice sign-off gives +23.1 ps on the
-same end, so the flat analysis reads 12.5 ps less there. The least hold
-on ends of the top is +11.3 ps, on ``u_issue.issue_src_ready[122]``.
+``u_slice_3``, with +9.3 ps (+10.6 ps on the release 1.1 top). The slice
+sign-off gives +23.1 ps on the same end, so the flat analysis reads
+13.8 ps less there. The least hold on ends of the top is +11.9 ps, on
+``u_issue.issue_src_ready[134]``. The ECO's 28 new registers moved the
+mean clock arrival of the top's registers, to which the input budgets
+are referenced, by 0.6 ps at FF, and the input paths lost about 1.3 ps of
+hold (Error log ECO runs, section 3).
 
 5.6 Hold margin
 ---------------
@@ -357,17 +372,19 @@ layout is listed below (hold gap).
 =======================================  ========================
 figure                                   value
 =======================================  ========================
-ends under 30 ps at sign-off             4,063
-largest gap, flow less sign-off          +10.0 ps, on
-                                         ``u_slice_7/scan_in[2]``
-largest gap, ends under 15 ps in flow    +4.7 ps, on 162 ends
+ends under 30 ps at sign-off             3,928
+largest gap, flow less sign-off          +6.6 ps, on
+                                         ``u_bypass_ctrl.rd_addr[32]``
+largest gap, ends under 15 ps in flow    +4.6 ps, on 149 ends
 ends under 10 ps in the flow             none
-worst end at sign-off                    +8.9 ps, on
+worst end at sign-off                    +9.3 ps, on
                                          ``u_bypass_ctrl.rd_addr[9]``
-                                         (SI), +13.4 ps in the flow
+                                         (SI), +13.9 ps in the flow
 =======================================  ========================
 
-The largest gap lies 2.0 ps inside the margin.
+These are the figures of the ECO'd top of release 1.2. The largest gap
+lies 5.4 ps inside the margin (on the release 1.1 top it was +10.0 ps,
+2.0 ps inside).
 
 6 Resets
 ========
@@ -425,7 +442,8 @@ placement. The chains are listed below (top layout and slice layout).
 chains             clock        flops  output inverted
 =================  ===========  =====  =======================
 4k to 4k + 3       ``clk``      537    yes
-32, 34, 36         ``clk``      493    yes
+32, 34             ``clk``      493    yes
+36                 ``clk``      521    yes
 33, 35, 37         ``clk``      492    no
 38                 ``axi_clk``  54     no
 =================  ===========  =====  =======================
@@ -433,8 +451,10 @@ chains             clock        flops  output inverted
 Chains 4k to 4k + 3 belong to ``u_slice_k``, chains 32 to 37 hold the
 ``clk`` registers of the top and chain 38 its AXI slave. Every scan flop
 has only an inverting output, so a chain of odd length delivers its input
-inverted. The chains hold 20,193 flops, and a full load takes 537 shift
-cycles. The four synchronizer flops are the only registers outside the
+inverted. The table gives release 1.2, whose ECO put its 28 new flops
+into chain 36 (493 flops in release 1.1), and an even count keeps its
+polarity. The chains hold 20,221 flops (20,193 in release 1.1), and a
+full load takes 537 shift cycles. The four synchronizer flops are the only registers outside the
 chains, so both resets must be held high during shift.
 
 7.2 Ports and timing
@@ -474,8 +494,9 @@ its ECO stage reports +51.6 ps of setup at SS and +12.0 ps of hold at FF
 over all paths.
 
 The scan shift simulation of the routed netlists passed all 4 chains of
-the slice and all 39 chains of the top in the release run of release 1.1
-(``make scan-sim``).
+the slice and all 39 chains of the ECO'd top, chain 36 at 521 flops, in
+the release run of release 1.2 (``make signoff``, steps
+``scan-sim-slice`` and ``eco-scan-sim-top``).
 
 8 Power
 =======
@@ -624,19 +645,31 @@ The items that stay open or are not checked are listed below.
 =======================  ===========  ==========================================  ===================
 item                     state        detail                                      run
 =======================  ===========  ==========================================  ===================
-control mutants of the   open         18 of 20 caught at both grades, against a   top sign-off at
-top                                   bar of 70%, and one more proved             both grades
-                                      equivalent. The survivors are a reset term
-                                      of a write pipeline stage
-                                      (``u_bypass_ctrl.g_write[1].pending``) and
-                                      a term of the issue register load
-                                      (``u_issue.issue_load``). No stated rule
-                                      tells either apart from the design, and
+control mutants of the   open         17 of 20 caught on the patched top at both  top sign-off at
+top                                   grades, against a bar of 70%. The           both grades
+                                      survivors are a reset term of a write
+                                      pipeline stage
+                                      (``u_bypass_ctrl.g_write[1].pending``), a
+                                      term of the issue register load
+                                      (``u_issue.issue_load``) and the reset
+                                      value of the log's clear edge detector
+                                      (``u_error_log.clear_seen``). No stated
+                                      rule tells any apart from the design, and
                                       the testbench may not reach inside it
                                       (Surviving control mutants of the top,
-                                      section 1).
-cell count of the top    above plan   36,537 placed cells, slices, taps, decap    top sign-off
-                                      and filler aside, of which 21,258 are
+                                      sections 1 and 5).
+gate simulation of the   open         The final netlist fails every bench run     top sign-off at
+ECO'd top                             from sign-off's third random start: the     both grades
+                                      slice's ``one_writer`` assertion fires at
+                                      3 ns, before any reset reaches the slice's
+                                      write port registers, which have none.
+                                      The release 1.1 netlists fail the same
+                                      way from about half of all random starts.
+                                      The fix needs a change of the slice
+                                      (design review, E8).
+cell count of the top    above plan   36,857 placed cells (36,537 in release      top sign-off
+                                      1.1), slices, taps, decap and filler
+                                      aside; in release 1.1, 21,258 were
                                       logic cells without buffers and ties,
                                       against 18,000 to 20,000 estimated for the
                                       top (the specification, section 4.1). In
@@ -661,8 +694,8 @@ DRC                      partial      The deck ran on 177 of the 882 windows of 
                                       the slice, in 10 rules, lie in rules that
                                       stock blocks break too, and are not
                                       judged. A second draw (``--seed 2``)
-                                      passed at both levels (Sign-off runs,
-                                      section 4).
+                                      passed at both levels of release 1.1
+                                      (Sign-off runs, section 4).
 LVS                      partial      Sign-off's ``lvs`` check traces the GDS's   top sign-off,
                                       metal and vias to the cells' pins and       slice sign-off, at
                                       extracts no device. At the top the slices   both grades
@@ -685,10 +718,10 @@ margin of 12.0 ps (section 5.6).
 =======
 
 The figures above come from the recording runs of the layouts closed at
-900 MHz, listed below with their records and targets. The release run of
-release 1.1 (``make signoff`` at commit 254e28a, Sign-off runs, section 1)
-rebuilt the same layouts and gave the same figures. Each whole sign-off
-run checks one level at one grade, and ``make signoff`` runs all four.
+900 MHz and, for the top, of the ECO'd top of release 1.2, listed below
+with their records and targets. The release runs (``make signoff``,
+Sign-off runs, sections 1 and 9) rebuilt the same layouts and gave the
+same figures. Each whole sign-off run checks one level at one grade.
 
 =========================  ==============================================  ======================
 run                        record                                          target
@@ -703,10 +736,15 @@ slice sign-off             the whole sign-off run of the slice at          ``mak
                            800 MHz
 slice sign-off at 900 MHz  the whole sign-off run of the slice at          ``make signoff``
                            900 MHz
-top sign-off               the whole sign-off run of the top at 800 MHz    ``make signoff``
-top sign-off at 900 MHz    the whole sign-off run of the top at 900 MHz    ``make signoff``
-flat run                   flat timing of both levels at both grades       ``make flat-timing``
-                           (900 MHz closure, section 5)
-hold gap                   hold of the flow against sign-off at FF on the  ``make hold-gap-top``
-                           final top (900 MHz closure, section 4)
+ECO'd top                  the error log ECO on the routed top, with its   ``make eco-hold``
+                           hold step (Error log ECO runs, sections 2
+                           and 3)
+top sign-off               the whole sign-off run of the ECO'd top at      ``make signoff``
+                           800 MHz (``irf_top_eco``)
+top sign-off at 900 MHz    the whole sign-off run of the ECO'd top at      ``make signoff``
+                           900 MHz (``irf_top_eco_900``)
+flat run                   flat timing of both levels at both grades, on   ``make eco-flat-timing``
+                           the ECO'd top (Error log ECO runs, section 4)
+hold gap                   hold of the flow against sign-off at FF on the  ``make eco-hold-gap-top``
+                           ECO'd top (Error log ECO runs, section 4)
 =========================  ==============================================  ======================

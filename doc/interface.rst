@@ -17,6 +17,9 @@ result still in flight. This document gives what is seen at the ports and
 the AXI4-Lite registers. Every number that verification needs is given here
 once.
 
+This document describes release 1.2. Release 1.1 differs from it only in
+the error count and in the register at 0x01C, as listed in section 8.3.
+
 ``ENTRIES`` is a package parameter of ``irf_pkg`` (48 to 80, set to 80).
 Register numbers are ``W = $clog2(ENTRIES)`` bits wide. Cycle ``n`` ends at
 rising ``clk`` edge ``n``.
@@ -162,17 +165,17 @@ same register arrives in the same cycle or earlier. When the younger one
 arrives later, both are written in order. At most one write reaches an
 entry in any cycle. The cases that follow from these rules are listed below.
 
-===========================================================  ==============================================
-case                                                         outcome
-===========================================================  ==============================================
-older arrives first (I0 at e, M0 at e+1, same register)       both written, I0 first
-younger arrives earlier (M0 at e, I0 at e+1)                  M0 not written, I0 written
-both arrive in one cycle (M0 at e, I0 at e+2)                 M0 not written, I0 written
-equal destinations in one group, equal latency                only the higher unit is written
-equal destinations in one group, lower unit has L = 2, higher L = 4   both written, lower unit first
-equal destinations in one group, lower unit has L = 4, higher L = 2   only the higher unit is written
-read-modify-write at the file boundary (r5 = r5 + 1, s = 4)   the read gets the older result
-===========================================================  ==============================================
+===================================================================  ===============================
+case                                                                 outcome
+===================================================================  ===============================
+older arrives first (I0 at e, M0 at e+1, same register)              both written, I0 first
+younger arrives earlier (M0 at e, I0 at e+1)                         M0 not written, I0 written
+both arrive in one cycle (M0 at e, I0 at e+2)                        M0 not written, I0 written
+equal destinations in one group, equal latency                       only the higher unit is written
+equal destinations in one group, lower unit has L = 2, higher L = 4  both written, lower unit first
+equal destinations in one group, lower unit has L = 4, higher L = 2  only the higher unit is written
+read-modify-write at the file boundary (r5 = r5 + 1, s = 4)          the read gets the older result
+===================================================================  ===============================
 
 5.3 Register numbers at or above ENTRIES
 ----------------------------------------
@@ -208,12 +211,20 @@ which ``rst_n`` falls: its error may or may not be logged.
 -------------
 
 In the cycle of the delivery, each operand with at least one bad byte adds
-one to the error count. The count saturates at 255, and the overflow flag
-is set when a count above 255 would be reached. The first error after a
-clear or an AXI reset is recorded: the lowest operand number in error in
-that cycle, its register number and its byte mask (bit ``j`` for byte
-``j``). Later errors change only the count and the overflow flag. The log
-survives a core reset and is cleared by the AXI reset.
+one to the error count. The count is 16 bits wide and saturates at 65,535.
+The overflow flag is set when a count above 65,535 would be reached, and
+stays set until the log is cleared.
+
+Two registers record errors with the same three fields: the lowest operand
+number in error in the cycle, its register number and its byte mask (bit
+``j`` for byte ``j``). ERR_FIRST is loaded by the first cycle with an error
+after a clear or an AXI reset and then keeps its value. ERR_LAST is loaded
+at every delivery with an error, the first one included, and so holds the
+most recent cycle with an error. Both read zero when nothing is recorded.
+
+The log consists of the count, the overflow flag, ERR_FIRST and ERR_LAST.
+It is cleared by a write to ERR_CLEAR and by the AXI reset, and survives a
+core reset.
 
 6.2 Error injection
 -------------------
@@ -277,18 +288,21 @@ offset   name        access  fields
                              [31:24] 8 slices
 0x008    ERR_STATUS  RO      [0] first error recorded, [1] overflow,
                              [2] injection armed
-0x00C    ERR_COUNT   RO      [7:0] error count
+0x00C    ERR_COUNT   RO      [15:0] error count
 0x010    ERR_FIRST   RO      [4:0] operand, [14:8] register number,
-                             [23:16] byte mask; zero when nothing is recorded
+                             [23:16] byte mask of the first error
 0x014    ERR_CLEAR   WO      write with bit 0 set clears the log; reads as zero
 0x018    INJ_CTRL    RW      [3:0] unit, [15:8] byte mask, [31] arm;
                              reads [31] as the armed state
+0x01C    ERR_LAST    RO      [4:0] operand, [14:8] register number,
+                             [23:16] byte mask of the most recent error
 =======  ==========  ======  ====================================================
 
-A write takes effect when ``s_axi_wstrb`` is not zero, and then writes the
-whole register. Writes to read-only registers are ignored with an OKAY
-response. Reads and writes of any other address get SLVERR, and reads then
-return zero.
+Bits not listed read as zero. A write takes effect when ``s_axi_wstrb`` is
+not zero, and then writes the whole register. Writes to read-only
+registers, ERR_LAST included, are ignored with an OKAY response. Offsets
+0x000 to 0x01C are mapped. Reads and writes of any other offset, 0x020
+included, get SLVERR, and reads then return zero.
 
 8.1 Handshakes
 --------------
@@ -317,3 +331,23 @@ between may be either. An injection applies to results arriving in cycle
 ``X + 3`` or later, may apply from cycle ``X + 1``, and not before. A read
 accepted at edge ``Y`` returns the log as it stood after ``clk`` edge
 ``Y - 1`` at the latest and ``Y - 4`` at the earliest.
+
+ERR_LAST follows the timing of ERR_FIRST in each of these cases. A clear
+empties it at the edge at which the clear acts, unless an error is
+delivered at that edge. That error is kept in the cleared log, so ERR_LAST
+then holds it, as ERR_FIRST does.
+
+8.3 Release 1.1
+---------------
+
+Release 1.1 differs from release 1.2 in the two items below. Everything
+else in this document holds for both releases.
+
+===============  ============================================================
+item             release 1.1
+===============  ============================================================
+ERR_COUNT        [7:0] error count, saturating at 255, with the overflow
+                 flag set when a count above 255 would be reached
+offset 0x01C     unmapped, no ERR_LAST. Reads and writes get SLVERR, and
+                 reads return zero.
+===============  ============================================================

@@ -126,7 +126,8 @@ unit                 job
 ``irf_bypass_ctrl``  tag compare, select encode, write pipeline per unit,
                      cancelled writes, parity injection, check-valid and
                      ``opd_valid`` pipelines
-``irf_error_log``    parity error capture, first-error record, count, overflow
+``irf_error_log``    parity error capture, first-error record, count, overflow,
+                     last-error record (release 1.2, section 14)
 ``irf_axi_regs``     AXI4-Lite slave and register map
 ``irf_reset_sync``   reset synchronizer, one for each clock domain
 ``irf_clock_gate``   wrapper around the kit's clock gate cell
@@ -742,3 +743,267 @@ the grade's period from synthesis on, the loop keeps +80.9 ps on its worst
 path, above the 76 ps reserve, so none of the levers above was taken by
 hand: the flow's own repair chose the sizes and Vt of the loop's cells
 (900 MHz closure, section 5).
+
+14 Error log ECO
+================
+
+Release 1.2 changes the error log and the AXI slave of the top by an ECO
+on the routed top of release 1.1. ERR_COUNT widens from 8 to 16 bits, and
+a new read-only register, ERR_LAST at 0x01C, holds the fields of ERR_FIRST
+for the most recent cycle with an error. Both changes lie in the top's
+``clk`` domain and its AXI slave. Their behaviour at the ports is given in
+the Fiora-IRF interface, sections 6.1, 8 and 8.2. No port, pin, outline,
+power grid or slice changes.
+
+14.1 Scope
+----------
+
+The change adds 28 flops in the RTL (8 count bits and 20 ERR_LAST bits)
+behind the log's existing clock gate, a 16-bit saturating adder in place
+of the 8-bit one and one more input of the AXI read mux. The plan put
+this at 150 to 300 cells (est.) at the west end of the north strip, and
+the copied cones came to 310 cells (282 gates and 28 flops; Error log ECO
+runs, section 1). A new layout of the
+top would reopen the closure of every path of the top, the S-cycle loop
+included, for a change that touches none of them. The ECO therefore keeps
+the placement, clock tree and routing of the release 1.1 top and adds the
+new logic beside the error log and the AXI slave. The slice is not
+touched, and its release 1.1 layout and sign-off runs serve release 1.2.
+
+The release 1.1 RTL, testbench, reference model, constraints and flow
+scripts stay in the repository unchanged, so make still rebuilds the
+release 1.1 databases. The changes of release 1.2 to the RTL, the model
+and the testbench are kept as patches (``eco/rtl.patch``,
+``eco/model.patch`` and ``eco/tb.patch``), which make applies to a copy
+under ``build/eco/src``. The patched RTL is synthesized as the top is,
+into ``build/irf_top_eco/1_synth.v``.
+
+ERR_LAST is loaded from the delivery registers, as the count and
+ERR_FIRST are, one edge after the slices' error flags are sampled. The ECO
+therefore adds no logic to the ``par_err`` path of section 13.2.
+
+14.2 Registers and cones
+------------------------
+
+The registers whose next state is new or changed are listed below. The
+fan-in cone of each is copied from the patched netlist into the routed
+database.
+
+=================================  ====  =========================================
+register                           bits  change
+=================================  ====  =========================================
+``u_error_log.err_count[15:8]``    8     new upper count bits
+``u_error_log.err_count[7:0]``     8     saturation at 16 bits instead of 8
+``u_error_log.err_overflow``       1     set on a carry out of bit 15
+``u_error_log.err_last_operand``   5     new, ERR_LAST bits 4 to 0
+``u_error_log.err_last_number``    7     new, ERR_LAST bits 14 to 8
+``u_error_log.err_last_mask``      8     new, ERR_LAST bits 23 to 16
+``u_axi_regs.rdata_q``             21    bits 4 to 0 and 23 to 8: read mux takes
+                                         count bits 15 to 8 and ERR_LAST at word 7
+``u_axi_regs.rresp_q[1]``          1     word 7 mapped for reads
+``u_axi_regs.bresp_q[1]``          1     word 7 mapped for writes
+=================================  ====  =========================================
+
+The list is not written by hand. ``scripts/eco_patch.py`` simulates the
+release 1.1 synthesis and the patched one on the same 16,384 random values
+of every register output, macro output and input port, with the cell
+functions of Liberty, and lists every register end whose value differs in
+any of them, and every register that the release lacks. Bits 7 to 5 and
+31 to 24 of ``rdata_q`` and bit 0 of both responses read the same in both
+releases, so their cones are not copied. A change that no random value
+shows would be missed by this list, and would fail the equivalence check
+of the result.
+
+Register names are the same in the patched netlist and in the database,
+and gate and net names are not, so the cones are found by register and
+their gates and nets are added under new names. A cone input that is a
+register of the database connects to that register. A cone input that is
+a top port (``s_axi_araddr``, for example) connects to the output of the
+port's existing buffer, never to the port net, so that every port keeps
+its buffer as its only load.
+
+The new flops load on the same enable as the rest of the log (an error, a
+clear or the reset), so they are clocked from the log's existing clock
+gate and need no gate of their own.
+
+14.3 Method
+-----------
+
+The ECO runs the steps below on the routed release 1.1 top. Steps 1 to 7
+form the ECO stage ``flow/irf_top_eco/11_patch.tcl``, written in plain
+OpenROAD commands that find every object by query.
+
+1. Copy the cones of section 14.2 from the patched netlist into the
+   database, fed as given there. Each new cell is first planned at the
+   mean place of the cells that it meets, and a leaf takes the buffered
+   copy of its source that lies nearest to those places.
+2. Sweep the gates that the old cones leave without a load, back to the
+   registers and ports. Registers, macros and clock gates are never swept.
+3. Place the new cells beside the error log and the AXI slave, with every
+   start cell locked.
+4. Swap every new flop for a scan flop, connect it to the leaf of the log
+   gate's clock tree nearest to it, and stitch it into the top's ``clk``
+   chain behind the chain flop nearest to it.
+5. Size the new cells for setup with every start cell held, so that no
+   start cell changes or moves, and place them again.
+6. Redo the fill and the supply connections, and route incrementally.
+7. Save the start cells firm, so that the hold step's delay cells cannot
+   push them aside, and write the ECO stage's database.
+8. Run the top's hold step (``flow/irf_top/12_eco.tcl``) unchanged, as
+   section 14.5 gives. It fills the rows and connects the supplies again,
+   and writes the ECO's database, DEF, netlist and SPEF, from which the
+   GDS is merged.
+
+The hold step has its paths fixed to the top's folder, so make runs it in
+a run folder whose ``build/irf_top`` is the ECO's folder and whose other
+files are links to the project's.
+
+A trial incremental route on the release 1.1 database comes before the
+final layout work and sets the ``nets_rerouted`` target of section 14.7.
+The target cannot be taken from synthesis, because the router also moves
+neighbouring wires and clock trunks, and sign-off counts every net whose
+wires change.
+
+14.4 Scan and clock tree
+------------------------
+
+Each new flop joins the ``clk`` chain of the top that passes nearest to
+it, behind the chain flop nearest to it. All 28 went into chain 36,
+which grows from 493 flops to 521 and stays under the slice's 537, so a
+full load still takes 537 shift cycles. A new flop takes the net at the
+next flop's scan input, after any delay cell there, and that input takes
+the new flop's output. Every scan flop has only an inverting output, and
+an even count keeps the chain's polarity. The other chains do not
+change.
+
+The log's clock gate drives 30 flops on the routed release 1.1 top and 58
+after the ECO. The other cells, places and sinks of the clock tree are
+kept.
+
+14.5 Hold
+---------
+
+Hold is repaired on every end of the top, not only on the ends of new
+flops, because the ECO also changes old ends, as listed below.
+
+- ``rdata_q`` and ``rresp_q`` get new cones, which hold every load of
+  ``s_axi_araddr``, and the old cones are swept with the hold cells on
+  them.
+- ``rdata_q[16]`` takes ERR_LAST mask bit 0 from the log's gated flops,
+  beside ``err_mask[0]``. That crossing had the worst hold of the first
+  routed top, +1.4 ps at FF (Flat timing runs, section 2).
+- The flop after each inserted run of scan flops gets a new scan input.
+- The larger load of the log's clock gate (section 14.4) moves the clock
+  arrival at all of its flops.
+- The incremental route moves neighbouring wires and clock trunks.
+
+After the incremental route the top's hold step runs unchanged on every
+end in ``func`` and ``shift``, with its margin of 12 ps at FF. Each end is
+judged by the lower of the top's own slack and the flat slack with the
+slice netlists, as in release 1.1. This rule answers finding E1 of the
+Fiora-IRF design review.
+
+14.6 Sign-off
+-------------
+
+One ECO'd layout serves both grades, as in release 1.1. It has a sign-off
+configuration for each grade, ``signoff/irf_top_eco.toml`` at 800 MHz and
+``signoff/irf_top_eco_900.toml`` at 900 MHz. Each includes the same
+locked limits as ``irf_top`` and ``irf_top_900`` and adds a ``[frozen]``
+table. The set-up is listed below.
+
+==================  ==========================================================
+item                setting
+==================  ==========================================================
+frozen start        the routed release 1.1 top
+kept                ``ports``, ``pins``, ``pin_order``, ``outline``,
+                    ``placement`` and ``clock_tree``
+except              only changes that the frozen check prints, each with its
+                    reason: start cells removed by the sweep and flops added
+                    to the clock tree
+synthesis           ``build/irf_top_eco/1_synth.v``, to which the equivalence
+                    check compares the ECO's routed netlist
+RTL, bench, model   the patched copy, for the rtl check, the bench, coverage
+                    and mutants at the bars of release 1.1
+levels              the slice's release 1.1 runs, ``irf_slice`` at 800 MHz
+                    and ``irf_slice_900`` at 900 MHz
+==================  ==========================================================
+
+New cells are not listed under ``except``. The placement comparison
+reports only start cells that are removed or moved, so such an entry
+would match nothing.
+
+The patched testbench adds the run ``error_log``. It covers error bursts
+with ERR_LAST checked against ERR_FIRST, saturation of the count with an
+error and a clear at the same edge, a clear in every window of the timing
+against the core, each reset in mid-traffic, reads of 0x01C, a write to
+0x01C (OKAY, no effect) and a write to 0x020 (SLVERR).
+
+14.7 Targets
+------------
+
+The ECO's own targets are goals on the figures of the frozen check, listed
+below. Each bound is set before the final layout work from the source
+named, and is recorded with that run.
+
+=================  =======================  ==================================
+figure             bound                    source
+=================  =======================  ==================================
+``cells_added``    at most 450              310 cells of the copied cones in
+                                            the patched synthesis, and up to
+                                            140 for the setup sizing's
+                                            buffers and the hold step's cells
+``cells_moved``    0                        no start cell moves
+``nets_rerouted``  at most 1,150            683 nets of the trial incremental
+                                            route on the release 1.1
+                                            database, and the hold step's
+                                            nets at the trial's ratio
+=================  =======================  ==================================
+
+The recording runs met all three (407 cells added, 0 moved, 862 nets
+rerouted; Error log ECO runs, section 4).
+
+Every other target of the top is that of release 1.1 at both grades.
+
+14.8 Project checks
+-------------------
+
+The ECO'd top also passes the project's own checks, listed below.
+
+=========================  ===================================================
+check                      on the ECO'd top
+=========================  ===================================================
+flat timing                with the eight slices, ``func`` and ``shift``, SS
+                           and FF, at both grades
+scan shift simulation      every chain, the grown chain included
+reset X check              patched RTL, synthesized and routed top
+floorplan check            the ECO's layout
+cell count and SLVT share  at most 28% of the cells of the top and of the
+                           whole block
+hold gap                   the flow's hold at FF against sign-off's, inside
+                           the hold step's margin
+IR maps                    power-virus maps from the 900 MHz sign-off
+=========================  ===================================================
+
+14.9 Releases
+-------------
+
+The parts of each release are listed below. Sections 1 to 13 hold for
+both releases except where this section says otherwise.
+
+=======================  ============================  ============================
+part                     release 1.1                   release 1.2
+=======================  ============================  ============================
+slice layout             routed 1.1 slice              the same
+top layout               routed 1.1 top after its      the ECO'd top
+                         hold step
+RTL, model, testbench    as committed                  the patched copy
+constraints, flow        as committed                  the same, plus the ECO
+                                                       stage
+ERR_COUNT, 0x01C         Fiora-IRF interface,          Fiora-IRF interface,
+                         section 8.3                   sections 6.1 and 8
+top sign-off             ``irf_top``, ``irf_top_900``  ``irf_top_eco``,
+                                                       ``irf_top_eco_900``
+slice sign-off           ``irf_slice``,                the same
+                         ``irf_slice_900``
+=======================  ============================  ============================

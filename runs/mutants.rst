@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------
-.. mutants.rst: the two surviving control mutants of the top
+.. mutants.rst: the surviving control mutants of the top
 .. ---------------------------------------------------------------------
 
 ====================================
@@ -129,3 +129,48 @@ Both runs give the same counts, quoted below from the second.
 The eight runs of the testbench took 3.7 s together in the simulator, and
 the second command took 11.6 minutes. The slice was not run again, because
 its testbench file is unchanged.
+
+5 Release 1.2, the patched top
+==============================
+
+The ECO's configurations draw their mutants from the patched RTL, so the
+draw differs from that of release 1.1. The run below was made by
+``signoff run signoff/irf_top_eco.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/try-eco-func``
+on the patched copy. Its counts are quoted below.
+
+::
+
+   PASS  bench        13 of 13 items passed, 147 s
+   PASS  mutants      2 of 2 items passed, 789 s
+   all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Mutant 95, the implicit else of ERR_LAST's clear term, was set aside by
+sign-off's rule and redrawn. The branch cannot be reached, because the
+log's clock gate opens only for an error, a clear or the reset, and it is
+also the one branch of 106 that coverage misses (99.1%). Three control
+mutants survive. Two are the survivors of release 1.1 under new numbers
+(94, the write pipeline reset of section 2, and 104, the issue register
+enable of section 3). The third is new.
+
+======  ======================================  ==============================================
+number  logic                                   change
+======  ======================================  ==============================================
+103     ``u_error_log.clear_seen``              the AXI reset sets the clear's edge detector
+                                                to 1 instead of 0
+======  ======================================  ==============================================
+
+The log and ``clear_toggle`` of the AXI slave both belong to the AXI
+reset, which the ``clk`` side samples at an edge common to both clocks.
+With the mutant, the first ``clk`` edge after the reset sees
+``clear_toggle`` at 0 against ``clear_seen`` at 1 and raises ``clear_q``
+for one cycle, so the log is cleared once more at the second edge. The log
+is empty then. The only error that can reach it at that edge was
+delivered at the first edge, and an error at the edge at which a clear
+acts is kept in the cleared log (Fiora-IRF interface, section 8.2), so
+the count, ERR_FIRST and ERR_LAST come out as without the mutant. No
+input that the interface allows tells it apart, and no test was added.
+Sign-off did not prove it equivalent, so it counts as a survivor, and the
+argument above is drawn from the RTL without a separate proof. The bars
+are met.

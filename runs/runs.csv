@@ -32,3 +32,7 @@ irf_top,g900-1,9_groute,44.5,0,1.0,0,,,flow at 1111 ps on the 900 MHz slice view
 irf_top,g900-1,11_finish,51.3,0,2.7,0,0,4580.3,36146 cells; 7.8% SLVT
 irf_top,g900-1,12_eco,51.3,0,7.6,,0,,129 delay cells at a 7.5 ps margin; sign-off slack run at 900 MHz setup +65.9 hold +4.1; hold gap to sign-off up to 9.8 ps
 irf_top,g900-2,12_eco,51.6,0,12.0,,0,,391 delay cells at a 12.0 ps margin; flat hold at FF -4.3 to +11.3 ps; sign-off slack run at 900 MHz setup +66.0 hold +8.9; hold gap up to 10.0 ps
+irf_top,eco-1,12_eco,-32.0,-32.0,-24.2,,0,,error log ECO first trial; count adder -32 ps at SS as synthesis sized it; restitched chain 36 bypassed release delay cells on SI pins (-47.5 ps before the hold step); hold step failed
+irf_top,eco-2,12_eco,52.1,0,12.0,,0,,new cells sized for setup with start cells held; new flops inserted behind the nearest chain flop; 13 start cells pushed one site by the hold step's delay cells; nets rerouted 892
+irf_top,eco-3,11_patch,52.1,0,4.7,,0,,start cells saved firm; 310 cells copied; 87 swept; chain 36 at 521; frozen alone: 317 added; 0 moved; 683 nets rerouted
+irf_top,eco-3,12_eco,52.1,0,12.0,,0,,90 delay cells (88 on old u_issue and u_bypass_ctrl ends); frozen: 407 added; 87 removed; 0 moved; 862 nets rerouted

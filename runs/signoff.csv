@@ -61,3 +61,35 @@ irf_top_900,setup_slack_ns,0.065965
 irf_top_900,synth_cells,21268
 irf_top_900,timed_endpoints,22926
 irf_top_900,wire_length_um,500996
+irf_top_eco,bench_groups_per_cycle,1
+irf_top_eco,bench_workload_end_ns,1543.12
+irf_top_eco,bench_workload_start_ns,43.125
+irf_top_eco,cell_area_um2,4637.29
+irf_top_eco,core_area_um2,86117.7
+irf_top_eco,die_area_um2,86792.2
+irf_top_eco,excepted_endpoints,212
+irf_top_eco,exceptions,7
+irf_top_eco,hold_slack_ns,0.009335
+irf_top_eco,max_delays_ns,3.75
+irf_top_eco,period_ns,1.25
+irf_top_eco,power_mw,79.5062
+irf_top_eco,setup_slack_ns,0.14267
+irf_top_eco,synth_cells,21409
+irf_top_eco,timed_endpoints,23038
+irf_top_eco,wire_length_um,505057
+irf_top_eco_900,bench_groups_per_cycle,1
+irf_top_eco_900,bench_workload_end_ns,1543.12
+irf_top_eco_900,bench_workload_start_ns,43.125
+irf_top_eco_900,cell_area_um2,4637.29
+irf_top_eco_900,core_area_um2,86117.7
+irf_top_eco_900,die_area_um2,86792.2
+irf_top_eco_900,excepted_endpoints,212
+irf_top_eco_900,exceptions,7
+irf_top_eco_900,hold_slack_ns,0.009335
+irf_top_eco_900,max_delays_ns,3.333
+irf_top_eco_900,period_ns,1.111
+irf_top_eco_900,power_mw,89.252
+irf_top_eco_900,setup_slack_ns,0.065942
+irf_top_eco_900,synth_cells,21409
+irf_top_eco_900,timed_endpoints,23038
+irf_top_eco_900,wire_length_um,505057

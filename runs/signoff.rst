@@ -6,6 +6,9 @@
 Sign-off runs
 =========================
 
+The runs of release 1.2, whose top is the ECO'd top, are in sections 9
+and 10. Sections 1 to 8 hold the runs of releases 1.1 and 1.0.
+
 1 Release 1.1 run
 =================
 
@@ -400,3 +403,48 @@ mended top could not read its netlist, because the slices' scan enable
 buffer had the name of its net, and it missed hold at FF by 3.4 ps on
 scan links from ``scan_in``. The buffer was renamed and the ECO was given
 a margin of 8 ps at FF before these runs.
+
+9 Release 1.2 run
+=================
+
+The release run of release 1.2 is recorded here once it has run.
+
+10 Recording runs of the ECO'd top
+==================================
+
+The whole sign-off runs of the ECO'd top of release 1.2 were first made
+with ``--record`` (``make signoff-run-ecos SIGNOFF_RUN=record``) in an
+earlier build folder of the same sources as commit d3c9434, whose commits
+were not kept, with the locked limits beside the project, each grade with
+four jobs, side by side. They took about 52 minutes and wrote the rows of
+``irf_top_eco`` and ``irf_top_eco_900`` in runs/signoff.csv. The slice's
+runs of release 1.1 served their levels check. Their verdicts are quoted
+below.
+
+::
+
+   SIGNOFF FAIL irf_top_eco (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF FAIL irf_top_eco_900 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+
+Gate simulation failed from the third random start on the slice's
+``one_writer`` assertion (design review, E8; Error log ECO runs,
+section 4). It stands in signoff/pending. The main figures are listed
+below.
+
+==============================  ============  ============
+figure                          top 800       top 900
+==============================  ============  ============
+setup at SS, ps                 +142.7        +65.9
+hold at FF, ps                  +9.3          +9.3
+shift setup at SS, ns           +7.39         +7.39
+power, mW                       79.5          89.3
+static IR drop                  0.44%         0.49%
+placed cells                    36,857        36,857
+cell area, utilization          4,637.3 um2,  same
+                                76.8%
+coverage, lines and branches    100%, 99.1%   100%, 99.1%
+mutants, all and control        30/30, 17/20  30/30, 17/20
+frozen: added, removed, moved   407, 87, 0    407, 87, 0
+nets rerouted                   862           862
+DRC, router violations          0, 0          0, 0
+==============================  ============  ============
