@@ -197,7 +197,11 @@ random start that enables two write ports on one entry fails it before
 any reset can act. The compiled benches of sign-off were run from 40
 random starts each, with the plusargs of their ``.cmd`` files: the
 release 1.1 routed top fails 23 of them and its synthesized netlist 10
-of 20, and the ECO'd top fails 22 of 40. Release 1.1 passed only because
+of 20, and the ECO'd top fails 22 of 40. On the build of commit d3c9434,
+the compiled 900 MHz bench of the final netlist was run again from
+random starts 1 to 40 (``+test=axi``, ``+verilator+rand+reset+2``): 22
+of them failed on the same assertion, and the other 18 passed. Release
+1.1 passed only because
 sign-off's three starts missed the case. The slice has no reset input
 that the assertion could wait on, so the fix needs a change of the
 slice, which release 1.2 must not make. The item stands in

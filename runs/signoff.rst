@@ -407,7 +407,65 @@ a margin of 8 ps at FF before these runs.
 9 Release 1.2 run
 =================
 
-The release run of release 1.2 is recorded here once it has run.
+``make signoff`` ran in a fresh clone of commit 107dd52, placed beside
+the locked limits so that the lock check compares them, with an empty
+build folder, in 11,153 s (186 minutes) on 15 cores, for its first 100
+minutes beside the recording run of section 10. It built both 1.1 levels
+and the ECO to GDS, with DEFs identical to those of that recording run's
+build (slice, 1.1 top and ECO'd top, compared by SHA-256), ran the
+slice's whole sign-off at both grades and then the ECO'd top's, each pair
+side by side with four jobs each, as release runs (``--release``), and
+then the own checks of the slice and of the ECO'd top. Its summary is
+quoted below.
+
+::
+
+   signoff-build-slice      pass        496 s
+   signoff-build-top        pass       1447 s
+   signoff-build-eco        pass        196 s
+   signoff-run-slices       pass       3622 s
+   signoff-run-ecos         FAIL       5221 s
+   floorplan-slice-final    pass          0 s
+   scan-sim-slice           pass          3 s
+   eco-flat-timing          pass        131 s
+   eco-scan-sim-top         pass          8 s
+   eco-reset-xcheck         pass          6 s
+   eco-floorplan-top-final  pass          1 s
+   eco-cell-count           pass          1 s
+   eco-hold-gap-top         pass         15 s
+   eco-ir-maps              pass          6 s
+   total                              11153 s
+   1 failed
+
+The verdicts of the four release runs are quoted below. In each, the lock
+check compared the project with the locked limits, testbench and model,
+and the record check compared the run's figures with runs/signoff.csv and
+passed (17 items at the slice, 18 at the top). The ECO'd top failed gate
+simulation alone, as in its recording runs (section 10), and a release
+run allows no open item.
+
+::
+
+   SIGNOFF PASS irf_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_slice_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL irf_top_eco (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, faults
+   SIGNOFF FAIL irf_top_eco_900 (not signed off): 30 passed; failed: gatesim; not applicable: antenna, rebuilt, faults
+
+The figures equal those of the recording runs: setup +142.7 and
++65.9 ps, hold +9.3 ps, IR drop 0.44 and 0.49%, power 79.5 and 89.3 mW
+at the top, and the frozen figures 407 added, 87 removed, 0 moved and
+862 nets rerouted. The rtl check's note is that of the recording runs:
+3 of 14,537 compare points rest on 20,000 random cycles. ``make
+handoff`` then built its 105 files in 310 s, with the ECO'd top as
+``irf_top``, and the self-tests listed in the README were run on that
+build: ``floorplan-selftest``, ``cell-account-selftest``,
+``handoff-selftest``, ``ir-maps-selftest``, ``reset-xcheck-selftest``,
+``scan-sim-selftest``, ``eco-src-selftest`` and ``eco-patch-selftest``,
+and ``flat-timing-selftest`` and ``hold-gap-selftest`` in the run folder
+build/eco/tree. All passed. The plain SDC of each of the 24 level, mode,
+corner and grade sets gave the project SDC's port slacks within
+0.0049 ps. The layout picture and the IR maps of this build are
+byte for byte those in doc/images.
 
 10 Recording runs of the ECO'd top
 ==================================
@@ -448,3 +506,30 @@ frozen: added, removed, moved   407, 87, 0    407, 87, 0
 nets rerouted                   862           862
 DRC, router violations          0, 0          0, 0
 ==============================  ============  ============
+
+The same recording was made again by ``make signoff SIGNOFF_RUN=record``
+in the working tree of commit d3c9434, from an empty build folder, with
+the CI sequence of that commit and later the release run of section 9
+sharing the machine. It rebuilt both 1.1 levels and the ECO; the ECO
+stage's and the hold step's reports gave the figures of Error log ECO
+runs, section 3, unchanged. Its verdicts are quoted below.
+
+::
+
+   SIGNOFF PASS irf_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_slice_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN irf_top_eco_900 (not signed off): 29 passed; open: gatesim; not applicable: antenna, rebuilt, faults, record
+
+The 900 MHz run of the ECO'd top rewrote its rows of runs/signoff.csv
+with the same values, and the slice's runs theirs. The 800 MHz run
+(``irf_top_eco``) was stopped by the kernel for want of memory after its
+19th check (ir) passed, while the release run's two slice runs shared the
+machine, and gave no verdict; its rows were not rewritten, and the
+release run's record check compared its figures with them (section 9).
+Gate simulation failed from the third random start as before. The own
+checks of the slice and of the ECO'd top all passed, with the figures of
+Error log ECO runs, section 4: flat setup +160.2 and +75.1 ps and hold
++9.3 ps, 249,297 cells with 1.1% SLVT, a hold gap of at most +6.6 ps,
+and IR maps of 0.49% (VDD) and 0.43% (VSS) at the top. The build steps
+took 26 minutes and the slice's runs 68, with the CI run beside them.
+
