@@ -238,4 +238,5 @@ The release run of release 1.2 is recorded in Sign-off runs, section 9.
   trial before the recording runs, and no other layout was tried.
 - DRC ran on 177 of the top's 882 windows in each run. A second draw
   (``make drc-seed-irf_top_eco``, ``--seed 2``, 36 minutes) passed on the
-  same GDS, so at most 354 windows were run.
+  same GDS, and again on the build of commit d3c9434 (2,889 s, six jobs,
+  beside the CI run of d89c57d), so at most 354 windows were run.
