@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.mk: release 1.2 ECO on the routed 1.1 top
+# eco.mk: release 1.2 ECO on the routed 1.1 top, and the checks of 1.3
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -11,7 +11,7 @@
 # and a missing patch fails the step.
 ECO_SRC     = build/eco/src
 ECO_SOURCES = rtl model tb
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch eco/checks.patch
 
 $(ECO_SRC).hash: FORCE
 	@mkdir -p $(@D)
@@ -80,6 +80,41 @@ $(ECO_TOP)/1_synth.hash: $(ECO_SRC)/patched $(SLICE_SLOW_VIEW)
 synth-eco: $(ECO_TOP)/1_synth.v
 
 # ----------------------------------------------------------------------
+# Synthesis of the patched slice
+# ----------------------------------------------------------------------
+
+# Release 1.3 changes only the slice's checks, which synthesis does not
+# read, so the patched slice must synthesize to the 1.1 slice netlist.
+# The slice keeps its 1.1 layout: nothing is placed from this netlist.
+ECO_SLICE     = build/irf_slice_eco
+ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
+
+$(eval $(call synthesis,irf_slice,$$(ECO_SLICE_RTL),,,irf_slice_eco))
+$(ECO_SLICE)/1_synth.hash: $(ECO_SRC)/patched
+
+.PHONY: synth-slice-eco eco-slice-netlist
+synth-slice-eco: $(ECO_SLICE)/1_synth.v
+
+# The two netlists must match byte for byte.
+eco-slice-netlist: $(ECO_SLICE)/1_synth.v build/irf_slice/1_synth.v
+	@cmp $^ || { echo "ECO FAIL: the patched slice does not synthesize to the 1.1 slice netlist"; exit 1; }
+	@echo "eco: the patched slice synthesizes to the 1.1 slice netlist ($$(grep -c ' u_\| _[0-9]*_ ' $< ) instance lines, identical)"
+
+# Start of the slice's frozen table: the routed 1.1 slice without its
+# signal wires, which the table does not keep. Sign-off refuses a start
+# that is the final layout itself, and release 1.3 signs off that very
+# layout.
+$(ECO_SLICE)/frozen_start.hash: build/irf_slice/11_finish.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,scripts/def_unrouted.py build/irf_slice/final.def,$(PYTHON))
+
+$(ECO_SLICE)/frozen_start.def: $(ECO_SLICE)/frozen_start.hash
+	$(PYTHON) scripts/def_unrouted.py build/irf_slice/final.def $@
+
+.PHONY: eco-slice
+eco-slice: $(ECO_SLICE)/1_synth.v $(ECO_SLICE)/frozen_start.def
+
+# ----------------------------------------------------------------------
 # ECO stage
 # ----------------------------------------------------------------------
 
@@ -115,13 +150,13 @@ eco-frozen: $(ECO_STAGE).odb
 # The top's hold step, views and own checks have build/irf_top written
 # into them. They run unchanged in a folder whose files link to the
 # project's, with the patched sources, and whose build/irf_top is the
-# ECO'd top. The links are absolute, since build/ may itself be a link.
+# ECO'd top. Its slice runs are those with the checks of release 1.3. The links are absolute, since build/ may itself be a link.
 ECO_TREE = build/eco/tree
 
 eco_tree_links = $(foreach name,$(filter-out build $(ECO_SOURCES),$(wildcard *)),$(name):$(name)) \
   $(foreach name,$(ECO_SOURCES),$(name):$(ECO_SRC)/$(name)) \
   build/kit:$(KIT_DIR) build/irf_slice:build/irf_slice build/irf_top:$(ECO_TOP) \
-  build/signoff/irf_slice:$(SIGNOFF_SLICE_OUT) build/signoff/irf_slice_900:$(SIGNOFF_SLICE_900_OUT) \
+  build/signoff/irf_slice:$(SIGNOFF_SLICE_ECO_OUT) build/signoff/irf_slice_900:$(SIGNOFF_SLICE_ECO_900_OUT) \
   build/signoff/irf_top:$(SIGNOFF_ECO_OUT) build/signoff/irf_top_900:$(SIGNOFF_ECO_900_OUT)
 
 # The lines run under make -n as well, so that a dry run can go on into
@@ -223,3 +258,48 @@ eco-patch-selftest: | kit
 	  { echo "SELFTEST FAIL: the swept list failed, but not on its line 2"; cat $(ECO_PATCH_SELFTEST)/swept.log; exit 1; }
 	@cat $(ECO_PATCH_SELFTEST)/lost.log $(ECO_PATCH_SELFTEST)/swept.log
 	@echo "selftest: the lost register and the unparsed swept line fail as they must"
+
+# ----------------------------------------------------------------------
+# Bad-input runs of the slice's one-writer check
+# ----------------------------------------------------------------------
+
+# The slice's write array alone, in the four-state simulator, from
+# tests/cases/one_writer_tb.sv. On the patched copy the check must fire
+# on two enabled ports on one entry after a reset (conflict), and must
+# not fire on distinct entries (clean), on a conflict before any reset
+# (early) or on one after too short a reset (short). The 1.1 check must
+# fire on the early conflict, which is what sign-off's random starts met.
+ONE_WRITER_RUNS = build/eco_one_writer
+ONE_WRITER_TB   = tests/cases/one_writer_tb.sv
+one_writer_files = $(1)/rtl/irf_pkg.sv tb/cells/ICGx1_ASAP7_75t_R.sv $(1)/rtl/irf_clock_gate.sv \
+  $(1)/rtl/irf_slice_array.sv $(ONE_WRITER_TB)
+
+# $(1) RTL folder, $(2) case, $(3) log; the exit code is the simulator's
+one_writer_run = $(SIM) $(call one_writer_files,$(1)) $(SIM_TOP_OPTION) one_writer_tb +case=$(2) > $(3) 2>&1
+
+.PHONY: eco-one-writer
+eco-one-writer: $(ECO_SRC)/patched
+	@rm -rf $(ONE_WRITER_RUNS) && mkdir -p $(ONE_WRITER_RUNS)
+	@status=0; \
+	for run in patched:conflict:fire patched:clean:pass patched:early:pass patched:short:pass 1.1:early:fire; do \
+	  source=$${run%%:*}; rest=$${run#*:}; case=$${rest%%:*}; expect=$${rest#*:}; \
+	  rtl=$$([ $$source = patched ] && echo $(ECO_SRC) || echo .); log=$(ONE_WRITER_RUNS)/$$source.$$case.log; \
+	  if $(call one_writer_run,$$rtl,$$case,$$log); then code=0; else code=$$?; fi; \
+	  fired=$$(grep -c 'ProcAssertFail' $$log); \
+	  if [ $$expect = fire ]; then \
+	    if [ $$code -ne 0 ] && [ "$$fired" -ge 1 ] && \
+	       [ "$$(grep -A 1 'ProcAssertFail' $$log | grep -c 'Scope: one_writer_tb.dut.g_entry\[24\].one_writer$$')" -eq "$$fired" ]; then \
+	      echo "$$source $$case: the check fired $$fired time(s) on entry 24, as it must:" \
+	        "$$(grep -m 1 'Time: ' $$log | sed 's/^ *//')"; \
+	    else \
+	      echo "ONE WRITER FAIL: $$source $$case: the check did not fire on entry 24 alone (exit $$code)"; tail -5 $$log; status=1; \
+	    fi; \
+	  else \
+	    if [ $$code -eq 0 ] && [ "$$fired" -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS" ]; then \
+	      echo "$$source $$case: passed, with no firing of the check, as it must"; \
+	    else \
+	      echo "ONE WRITER FAIL: $$source $$case: the run did not pass cleanly (exit $$code)"; tail -5 $$log; status=1; \
+	    fi; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "eco-one-writer: the check fires on a conflict after reset, and only then"

@@ -102,6 +102,8 @@ SIGNOFF_SLICE_900_OUT = build/signoff/irf_slice_900
 SIGNOFF_TOP_900_OUT   = build/signoff/irf_top_900
 SIGNOFF_ECO_OUT       = build/signoff/irf_top_eco
 SIGNOFF_ECO_900_OUT   = build/signoff/irf_top_eco_900
+SIGNOFF_SLICE_ECO_OUT     = build/signoff/irf_slice_eco
+SIGNOFF_SLICE_ECO_900_OUT = build/signoff/irf_slice_eco_900
 IR_MAPS               = build/ir_maps
 
 .PHONY: ir-maps ir-maps-selftest
@@ -188,9 +190,10 @@ handoff_build_irf_top   = $(ECO_TOP)
 handoff_db_irf_slice    = build/irf_slice/11_finish.odb
 handoff_db_irf_top      = $(ECO_TOP)/12_eco.odb $(SLICE_SLOW_VIEW)
 
-# sign-off runs of each level and grade
-handoff_signoff_irf_slice_800 = $(SIGNOFF_SLICE_OUT)
-handoff_signoff_irf_slice_900 = $(SIGNOFF_SLICE_900_OUT)
+# sign-off runs of each level and grade: the slice with the checks of
+# release 1.3 and the top after the ECO
+handoff_signoff_irf_slice_800 = $(SIGNOFF_SLICE_ECO_OUT)
+handoff_signoff_irf_slice_900 = $(SIGNOFF_SLICE_ECO_900_OUT)
 handoff_signoff_irf_top_800   = $(SIGNOFF_ECO_OUT)
 handoff_signoff_irf_top_900   = $(SIGNOFF_ECO_900_OUT)
 
@@ -340,25 +343,38 @@ handoff-selftest: | kit
 # Full sign-off
 # ----------------------------------------------------------------------
 
-# Both levels are built to GDS as released, the slice first, and the
-# release 1.2 ECO is applied to the routed top. The run stops if any of
-# the three builds fails. The slice and the ECO'd top are then signed off
-# at both grades, the slice's run of a grade ahead of the top's, which
-# names it. Every check after the build runs, so that one failure does
-# not hide another, and the target fails if any of them fails. The ECO'd
-# top's own checks run in the ECO's folder.
-SIGNOFF_BUILD  = signoff-build-slice signoff-build-top signoff-build-eco
-SIGNOFF_CHECKS = signoff-run-slices signoff-run-ecos floorplan-slice-final scan-sim-slice \
-                 $(addprefix eco-,$(ECO_CHECKS))
+# Both levels are built to GDS as released, the slice first. The patches
+# of releases 1.2 and 1.3 are applied to a copy of the sources, the
+# patched slice is shown to synthesize to the 1.1 slice netlist, and the
+# release 1.2 ECO is applied to the routed top. The slice is signed off
+# with the checks of release 1.3 at both grades while the top and its
+# ECO are built, then the ECO'd top is signed off at both grades, since
+# its levels check names the slice's runs. Every check after the builds
+# runs, so that one failure does not hide another, and the target fails
+# if any of them fails. The ECO'd top's own checks run in the ECO's
+# folder.
+#
+# Side by side (runs/memory.rst): at most the slice's two runs with the
+# top's build, or the top's two runs, which peak at about 30 GiB
+# together. The release run runs alone on the machine.
+SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco
+SIGNOFF_CHECKS = signoff-run-slice-ecos signoff-run-ecos lec-slice-eco eco-one-writer floorplan-slice-final \
+                 scan-sim-slice $(addprefix eco-,$(ECO_CHECKS))
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: signoff $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-build-top-eco $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
 
 signoff-build-slice: views-slice gds-slice
+signoff-build-slice-eco: eco-slice eco-slice-netlist
 signoff-build-top: gds-top
 signoff-build-eco: gds-eco views-eco
+
+# The top and its ECO, built one after the other
+signoff-build-top-eco:
+	$(MAKE) --no-print-directory signoff-build-top
+	$(MAKE) --no-print-directory signoff-build-eco
 
 # A full run ends in SIGNOFF PASS, and any other verdict fails. The
 # default is a release run, whose figures must lie near the committed
@@ -385,6 +401,14 @@ signoff-run-top-900:
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT))
 
+signoff-run-slice-eco: eco-slice
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_slice_eco.toml,$(SIGNOFF_SLICE_ECO_OUT))
+
+signoff-run-slice-eco-900: eco-slice
+	@mkdir -p build/signoff
+	$(call signoff_full,signoff/irf_slice_eco_900.toml,$(SIGNOFF_SLICE_ECO_900_OUT))
+
 signoff-run-eco: eco-src
 	@mkdir -p build/signoff
 	$(call signoff_full,signoff/irf_top_eco.toml,$(SIGNOFF_ECO_OUT))
@@ -395,13 +419,17 @@ signoff-run-eco-900: eco-src
 
 # The two grades of a level run side by side, with half the jobs each.
 # Both always finish, and either failing fails the step.
-.PHONY: signoff-run-slices signoff-run-tops signoff-run-ecos
+.PHONY: signoff-run-slices signoff-run-tops signoff-run-slice-ecos signoff-run-ecos
 signoff-run-slices:
 	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-slice-900 \
 	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 signoff-run-tops:
 	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-top-900 \
+	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
+
+signoff-run-slice-ecos:
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice-eco signoff-run-slice-eco-900 \
 	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 signoff-run-ecos:
@@ -421,20 +449,34 @@ floorplan-top-final:
 cell-count:
 	$(PYTHON) scripts/count_cells.py build/irf_slice/final.def build/irf_top/final.def
 
+# The steps run in order, but the slice's sign-off runs start beside the
+# build of the top and its ECO, which the top's runs and own checks
+# need. If any build fails, no step after it runs. Each step's log goes
+# to build/signoff/steps/.
+SIGNOFF_STEPS = build/signoff/steps
+
 signoff:
-	@failed=0; built=""; summary=""; begin=$$(date +%s); \
-	for step in $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS); do \
-	  if [ $$failed -gt 0 ] && [ -z "$$built" ]; then \
-	    summary+=$$(printf '%-24s %-8s' $$step "not run")$$'\n'; continue; \
-	  fi; \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    result=pass; \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  if [ $$step = $(lastword $(SIGNOFF_BUILD)) ] && [ $$failed -eq 0 ]; then built=1; fi; \
-	  summary+=$$(printf '%-24s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))$$'\n'; \
+	@mkdir -p $(SIGNOFF_STEPS); failed=0; summary=""; begin=$$(date +%s); \
+	line() { summary+=$$(printf '%-24s %-8s %6s' "$$1" "$$2" "$$3")$$'\n'; }; \
+	step() { echo "=== $$1"; local start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1; then line $$1 pass "$$(($$(date +%s) - start)) s"; return 0; \
+	  else line $$1 FAIL "$$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); return 1; fi; }; \
+	built=1; \
+	for build in $(SIGNOFF_BUILD); do \
+	  if [ $$built = 1 ]; then step $$build || built=0; else line $$build "not run" ""; fi; \
+	done; \
+	if [ $$built = 1 ]; then \
+	  echo "=== signoff-run-slice-ecos beside signoff-build-top-eco"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-run-slice-ecos > $(SIGNOFF_STEPS)/signoff-run-slice-ecos.log 2>&1 & slices=$$!; \
+	  step signoff-build-top-eco || built=0; \
+	  if wait $$slices; then line signoff-run-slice-ecos pass "$$(($$(date +%s) - start)) s"; \
+	  else line signoff-run-slice-ecos FAIL "$$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); fi; \
+	  tail -4 $(SIGNOFF_STEPS)/signoff-run-slice-ecos.log; \
+	else \
+	  line signoff-build-top-eco "not run" ""; line signoff-run-slice-ecos "not run" ""; \
+	fi; \
+	for check in $(filter-out signoff-run-slice-ecos,$(SIGNOFF_CHECKS)); do \
+	  if [ $$built = 1 ]; then step $$check; else line $$check "not run" ""; fi; \
 	done; \
 	echo; echo "=== sign-off summary$(if $(DRY_RUN), of a dry run: no step was run)"; \
 	printf '%s' "$$summary"; \

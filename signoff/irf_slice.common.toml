@@ -1,17 +1,12 @@
 # ----------------------------------------------------------------------
-# irf_slice.common.toml: the byte slice's settings shared by both grades
+# irf_slice.common.toml: the byte slice's settings shared by all runs
 # ----------------------------------------------------------------------
 
-# One routed layout of the slice is signed off at 800 MHz (irf_slice)
-# and at 900 MHz (irf_slice_900). Each grade's file includes this one
-# and adds its limits, its modes and the budgets that follow the period.
-
-design = "designs/irf_slice.json"
-
-[files]
-synth = "build/irf_slice/1_synth.v"
-def   = "build/irf_slice/final.def"
-gds   = "build/irf_slice/final.gds"
+# One routed layout of the slice is signed off at 800 MHz and at 900 MHz,
+# as released (irf_slice, irf_slice_900) and with the checks of release
+# 1.3 (irf_slice_eco, irf_slice_eco_900). Each configuration names its
+# design and files, and includes this file, its grade's limits and its
+# grade's file of modes and budgets.
 
 # ----------------------------------------------------------------------
 # Scan

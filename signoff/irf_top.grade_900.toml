@@ -6,19 +6,6 @@
 # at this grade.
 
 # ----------------------------------------------------------------------
-# Hardened slice
-# ----------------------------------------------------------------------
-
-# The slice's 900 MHz run is named for the levels check.
-
-[[macro]]
-name = "irf_slice"
-lef  = "build/irf_slice/views/irf_slice.lef"
-gds  = "build/irf_slice/final.gds"
-lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_slice/views/irf_slice_TT.lib", fast = "build/irf_slice/views/irf_slice_FF.lib" }
-report = "build/signoff/irf_slice_900/report.json"
-
-# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

@@ -11,3 +11,15 @@ design = "design.json"
 synth = "build/irf_top/1_synth.v"
 def   = "build/irf_top/final.def"
 gds   = "build/irf_top/final.gds"
+
+# ----------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------
+
+# The slice's 800 MHz run as released is named for the levels check.
+[[macro]]
+name = "irf_slice"
+lef  = "build/irf_slice/views/irf_slice.lef"
+gds  = "build/irf_slice/final.gds"
+lib  = { slow = "build/irf_slice/views/irf_slice_SS.lib", typical = "build/irf_slice/views/irf_slice_TT.lib", fast = "build/irf_slice/views/irf_slice_FF.lib" }
+report = "build/signoff/irf_slice/report.json"
