@@ -6,12 +6,26 @@ include tools/lec.mk
 
 SIGNOFF = signoff
 
-# Steps of make test, in order. The run stops at the first failure.
+# Steps of make test. They run in three lanes side by side (see "All
+# steps" below), and every step runs, so that one failure does not hide
+# another.
 TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 eco-src-selftest \
-             signoff-top-eco signoff-top-eco-900 test-entries ci-flow lec-slice early-slice early-top \
-             early-slice-900 early-top-900 floorplan-slice floorplan-selftest
+             signoff-top-eco signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer \
+             test-entries ci-flow lec-slice early-slice early-top early-slice-900 early-top-900 \
+             floorplan-slice floorplan-selftest
 
 .PHONY: test $(TEST_STEPS)
+
+# Cores of each sign-off step, pinned so that runs repeat and the lanes
+# together stay within 15 cores (All steps, below). Steps that are not
+# given here take CI_JOBS.
+CI_JOBS = 3
+ci_jobs = $(or $(CI_JOBS_$(1)),$(CI_JOBS))
+CI_JOBS_signoff-top     = 4
+CI_JOBS_early-slice     = 2
+CI_JOBS_early-slice-900 = 2
+CI_JOBS_early-top       = 2
+CI_JOBS_early-top-900   = 2
 
 # ----------------------------------------------------------------------
 # Sign-off groups without layout
@@ -30,12 +44,12 @@ signoff-lock:
 
 signoff-slice:
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice.toml --only $(SIGNOFF_GROUPS) \
+	$(call signoff_partial,signoff/irf_slice.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS) \
 	  --out build/signoff/ci-irf_slice,build/signoff/ci-irf_slice.log)
 
 signoff-top:
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top.toml --only $(SIGNOFF_GROUPS) \
+	$(call signoff_partial,signoff/irf_top.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS) \
 	  --out build/signoff/ci-irf_top,build/signoff/ci-irf_top.log)
 
 # The 900 MHz grade shares the RTL, bench and mutants of the 800 MHz
@@ -44,16 +58,16 @@ SIGNOFF_GROUPS_900 = lock,design
 
 signoff-slice-900:
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice_900.toml --only $(SIGNOFF_GROUPS_900) \
+	$(call signoff_partial,signoff/irf_slice_900.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_900) \
 	  --out build/signoff/ci-irf_slice_900,build/signoff/ci-irf_slice_900.log)
 
 signoff-top-900:
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top_900.toml --only $(SIGNOFF_GROUPS_900) \
+	$(call signoff_partial,signoff/irf_top_900.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_900) \
 	  --out build/signoff/ci-irf_top_900,build/signoff/ci-irf_top_900.log)
 
 # ----------------------------------------------------------------------
-# Release 1.2 ECO without layout
+# Releases 1.2 and 1.3 without layout
 # ----------------------------------------------------------------------
 
 # The ECO's RTL, model and bench are the patched copy. Its 900 MHz
@@ -62,13 +76,24 @@ SIGNOFF_GROUPS_ECO = lock,design,bench
 
 signoff-top-eco: eco-src
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top_eco.toml --only $(SIGNOFF_GROUPS_ECO) \
+	$(call signoff_partial,signoff/irf_top_eco.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_ECO) \
 	  --out build/signoff/ci-irf_top_eco,build/signoff/ci-irf_top_eco.log)
 
 signoff-top-eco-900: eco-src
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top_eco_900.toml --only $(SIGNOFF_GROUPS_900) \
+	$(call signoff_partial,signoff/irf_top_eco_900.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_900) \
 	  --out build/signoff/ci-irf_top_eco_900,build/signoff/ci-irf_top_eco_900.log)
+
+# The slice with the checks of release 1.3, on the same patched copy
+signoff-slice-eco: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice_eco.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_ECO) \
+	  --out build/signoff/ci-irf_slice_eco,build/signoff/ci-irf_slice_eco.log)
+
+signoff-slice-eco-900: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_slice_eco_900.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_900) \
+	  --out build/signoff/ci-irf_slice_eco_900,build/signoff/ci-irf_slice_eco_900.log)
 
 # ----------------------------------------------------------------------
 # Bench at each entry count
@@ -92,23 +117,23 @@ ci-flow: build/irf_slice/6_stitch.odb
 
 early-slice: build/irf_slice/6_stitch.odb
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice.toml --early build/irf_slice/6_stitch.def \
+	$(call signoff_partial,signoff/irf_slice.toml -j $(call ci_jobs,$@) --early build/irf_slice/6_stitch.def \
 	  --out build/signoff/ci-irf_slice.early,build/signoff/ci-irf_slice.early.log)
 
 early-slice-900: build/irf_slice/6_stitch.odb
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice_900.toml --early build/irf_slice/6_stitch.def \
+	$(call signoff_partial,signoff/irf_slice_900.toml -j $(call ci_jobs,$@) --early build/irf_slice/6_stitch.def \
 	  --out build/signoff/ci-irf_slice_900.early,build/signoff/ci-irf_slice_900.early.log)
 
 # The top is only synthesized here, with the slice as a black box.
 early-top: build/irf_top/1_synth.v
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top.toml --early build/irf_top/1_synth.v \
+	$(call signoff_partial,signoff/irf_top.toml -j $(call ci_jobs,$@) --early build/irf_top/1_synth.v \
 	  --out build/signoff/ci-irf_top.early,build/signoff/ci-irf_top.early.log)
 
 early-top-900: build/irf_top/1_synth.v
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_top_900.toml --early build/irf_top/1_synth.v \
+	$(call signoff_partial,signoff/irf_top_900.toml -j $(call ci_jobs,$@) --early build/irf_top/1_synth.v \
 	  --out build/signoff/ci-irf_top_900.early,build/signoff/ci-irf_top_900.early.log)
 
 floorplan-slice: build/irf_slice/6_stitch.odb
@@ -122,21 +147,51 @@ floorplan-selftest: build/irf_slice/6_stitch.odb
 # All steps
 # ----------------------------------------------------------------------
 
+# Three lanes run side by side, each step of a lane after the one before:
+#   sign-off of the top's RTL (its mutants take longest), at 4 cores;
+#   the other steps without layout, at 3 cores each;
+#   the slice flow to stitched placement and the top's synthesis, at up
+#   to 8 threads, then the steps on those results, the four early runs
+#   together at 2 cores each.
+# So the lanes hold 15 cores at most. The steps of the third lane that
+# follow the builds are given -o, so that no two makes stamp the same
+# build step at once; if a build fails, the rest of its lane is not run.
+# Each step's log is build/ci/STEP.log, and a failing step's log ends the
+# output.
+CI_LOGS = build/ci
+CI_BUILT = -o build/irf_slice/1_synth.v -o build/irf_slice/6_stitch.odb -o build/irf_top/1_synth.v
+CI_LANE_TOP   = signoff-top
+CI_LANE_RTL   = signoff-lock signoff-slice signoff-slice-900 signoff-top-900 eco-src-selftest signoff-top-eco \
+                signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer test-entries
+CI_LANE_FLOW  = ci-flow ci-top-synth lec-slice floorplan-slice floorplan-selftest \
+                early-slice+early-slice-900+early-top+early-top-900
+
+.PHONY: ci-top-synth
+ci-top-synth: build/irf_top/1_synth.v
+
 test:
-	@passed=0; failed=0; summary=""; begin=$$(date +%s); \
-	for step in $(TEST_STEPS); do \
-	  if [ $$failed -gt 0 ]; then \
-	    summary+=$$(printf '%-20s %-8s' $$step "not run")$$'\n'; continue; \
-	  fi; \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    result=pass; passed=$$((passed + 1)); \
-	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
-	  fi; \
-	  summary+=$$(printf '%-20s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))$$'\n'; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); begin=$$(date +%s); \
+	run() { local step=$$1 start=$$(date +%s) options=""; \
+	  case $$step in ci-flow|ci-top-synth) ;; lec-slice|floorplan-*|early-*) options="$(CI_BUILT)" ;; esac; \
+	  if $(MAKE) --no-print-directory $$options $$step > $(CI_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  printf '%-22s %-5s %6d s\n' $$step $$result $$(($$(date +%s) - start)) > $(CI_LOGS)/$$step.result; \
+	  echo "--- $$step: $$result"; [ $$result = pass ]; }; \
+	lane() { local built=1 item step pid pids; for item in "$$@"; do \
+	    if [ $$built = 0 ]; then \
+	      for step in $${item//+/ }; do printf '%-22s %-5s\n' $$step "not run" > $(CI_LOGS)/$$step.result; done; continue; fi; \
+	    pids=""; for step in $${item//+/ }; do run $$step & pids="$$pids $$!"; done; \
+	    for pid in $$pids; do wait $$pid || case $$item in ci-flow|ci-top-synth) built=0 ;; esac; done; \
+	  done; }; \
+	lane $(CI_LANE_TOP) & top=$$!; lane $(CI_LANE_RTL) & rtl=$$!; lane $(CI_LANE_FLOW) & flow=$$!; \
+	wait $$top $$rtl $$flow; \
+	echo; echo "=== summary"; passed=0; failed=0; \
+	for step in $(TEST_STEPS) ci-top-synth; do \
+	  if [ -f $(CI_LOGS)/$$step.result ]; then cat $(CI_LOGS)/$$step.result; else printf '%-22s %-5s\n' $$step "no result"; fi; \
+	  if grep -q ' pass ' $(CI_LOGS)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo; echo "=== summary"; printf '%s' "$$summary"; \
-	printf '%-20s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
+	printf '%-22s %-5s %6d s\n' total "" $$(($$(date +%s) - begin)); \
 	echo "$$passed passed, $$failed failed"; \
+	for step in $(TEST_STEPS) ci-top-synth; do \
+	  grep -q ' pass ' $(CI_LOGS)/$$step.result 2>/dev/null || { echo "=== log of $$step"; tail -40 $(CI_LOGS)/$$step.log 2>/dev/null; }; \
+	done; \
 	[ $$failed -eq 0 ]
