@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. Findings R1 to R21 come from that
 review and S1 to S4 from a second review of the plan. G1 to G4 come from the
-review of the plan for the 900 MHz grade, and E1 to E4 from the review of
+review of the plan for the 900 MHz grade, and E1 to E8 from the review of
 the error log ECO of release 1.2 (section 2). Every finding has a covering
 test or run, listed with the fix or the reason for none. R1 to S4 have all
 been run at least once; the run records in runs/ give the results. G1
@@ -171,7 +171,8 @@ findings are listed below in the format of section 1. The recording
 runs of the ECO'd top cover E1 to E7: hold at FF of +9.3 ps at both
 grades, flat hold of +9.3 ps, the frozen check with its exceptions and
 goals met, and the bench's ``error_log`` run passing (Error log ECO
-runs, section 4). E8 is open.
+runs, section 4). E8 failed the sign-off of release 1.2 and is graded
+serious; release 1.3 fixes it (Reset check runs).
 
 ====  ========================================  ========  ========================================  ==================================
 ref   failing case                              severity  fix                                       covered by
@@ -232,21 +233,26 @@ E7    The widened count adder, as synthesis     minor     The ECO stage sizes th
       (``clear_q`` to ``err_count[0]``, with              and 7 buffers in the trial).
       the log gate's branch 61 ps earlier than
       the launching flop).
-E8    The slice's ``one_writer`` assertion      minor     The assertion must wait until reset has   open: gatesim of ``irf_top_eco``
-      judges every ``clk`` edge, but the                  acted, as sign-off's rules ask of every   and ``irf_top_eco_900``
-      slice's write port registers have no                check. The slice has no reset input, so
-      reset, so a random start can put two                this needs a slice port or the
-      enabled write ports on one entry in the             assertion's removal from the slice, and
-      first three edges. Sign-off's gate                  release 1.2 must not change the slice.
-      simulation of the ECO'd top fails from              The item is open.
-      its third random start (3 ns,
-      ``u_slice_0`` entry 24). The release 1.1
-      netlists fail in the same way from about
-      half of all random starts (23 of 40 at
-      the routed top, 10 of 20 at its
-      synthesis) and passed only on the three
-      starts that sign-off drew. In the
-      hardware such a write is harmless,
+E8    The slice's ``one_writer`` assertion      serious   Release 1.3 changes the checks, not the   the 40-start probe of every
+      judges every ``clk`` edge, but the                  hardware (specification, section 14.9).   compiled gate simulation bench of
+      slice's write port registers have no                ``one_writer`` arms after 8 edges in a    sign-off, slice and top, both
+      reset, so a random start can put two                row with every write enable low, which    netlists and grades, before and
+      enabled write ports on one entry in the             the top's reset gives for 10 edges or     after the fix; the gatesim of
+      first edges. Sign-off's gate simulation             more; the top's three checks wait for     ``irf_slice_eco``,
+      of the ECO'd top failed from its third              the first edge with the registered        ``irf_slice_eco_900``,
+      random start (3 ns, ``u_slice_0`` entry             reset high. The flags start at zero by    ``irf_top_eco`` and
+      24), so release 1.2 failed sign-off. A              declaration and drive no output: the      ``irf_top_eco_900``;
+      probe of 40 starts found the same fault             patched slice synthesizes to the 1.1      ``eco-one-writer`` (fires on two
+      in three more checks of the top's RTL               slice netlist, and the routed 1.1 slice   ports on one entry after reset,
+      (``ready_matches_age``,                             is proved equal to the patched RTL. The   not on a conflict before it);
+      ``skid_stalls_port``, and                           slice keeps its ports, netlist and        ``eco-slice-netlist``;
+      ``one_write_per_entry`` by the same                 layout.                                   ``lec-slice-eco``
+      pattern), which fail the slice's gate
+      simulation from 17 of 40 starts; the
+      ECO'd top fails from 21 or 22 of 40.
+      The release 1.1 netlists passed only on
+      the three starts that sign-off drew. In
+      the hardware such a write is harmless,
       because an entry ORs the data of its
       matching ports and reset makes every
       register unwritten.
@@ -255,7 +261,8 @@ E8    The slice's ``one_writer`` assertion      minor     The assertion must wai
 E5 to E7 were found in the trial run of the ECO on the release 1.1
 database (Error log ECO runs, section 2), before the final layout work,
 and E8 in the ECO's recording sign-off runs (Error log ECO runs,
-section 4).
+section 4). E8 was graded minor in release 1.2, but it was the one check
+that kept release 1.2 from sign-off, so it is serious.
 
 2.2 Parts found sound
 ---------------------

@@ -985,25 +985,109 @@ hold gap                   the flow's hold at FF against sign-off's, inside
 IR maps                    power-virus maps from the 900 MHz sign-off
 =========================  ===================================================
 
-14.9 Releases
--------------
+14.9 Checks that wait for reset (release 1.3)
+---------------------------------------------
+
+Sign-off's gate simulation starts every run from random register states,
+and no check may judge the design before reset has acted. Four of the
+design's assertions did. The slice's ``one_writer`` (``irf_slice_array``)
+judged every ``clk`` edge, but the slice's write port registers
+(``wr_addr_q``, ``wr_en_q``) have no reset and the slice has no reset
+input, so from a random start two enabled ports can name one entry in the
+first edges. The top's ``ready_matches_age`` (``irf_scoreboard``),
+``skid_stalls_port`` (``irf_issue``) and ``one_write_per_entry``
+(``irf_bypass_ctrl``) were disabled only while the registered reset is
+high, and that register itself starts at random, so they could judge the
+first edge. The hardware is not at fault: an entry ORs the data of its
+matching ports, and the core reset makes every register unwritten before
+any read.
+
+The compiled gate simulation benches of sign-off, run again from starts
+1 to 40, failed from 17 of 40 starts at the slice (the top's RTL checks)
+and from 21 or 22 of 40 at the ECO'd top (``one_writer``), at both
+grades and on both netlists. Sign-off's own draws had passed the release
+1.1 netlists and failed the release 1.2 top from one start (Reset check
+runs, section 1).
+
+Release 1.3 changes the checks and no hardware.
+
+- ``one_writer`` waits until reset has acted as the slice sees it. The
+  top's reset clears ``launch_valid`` in ``irf_bypass_ctrl`` at the first
+  edge with its registered reset high, the second ``clk`` edge after
+  ``rst_n`` falls, and no write enable rises again before the second edge
+  after that register falls. Since ``rst_n`` is held for 8 ``clk`` cycles
+  or more (Fiora-IRF interface, section 7), every ``wr_en`` input of
+  every slice is low for 10 edges or more in a row. The check arms at the
+  8th edge in a row with every enable low and stays armed. From a random
+  start the enables are random for two edges at most, after ``rst_n``
+  falls, so they cannot arm it, and ``wr_en_q`` holds a low enable at the
+  first edge that the check judges. Once armed, the enables are those that
+  the top's own check judges one edge earlier.
+- The top's three checks are also disabled until the first edge at which
+  synchronous reset logic sees the registered reset high.
+- The flags and the counter that these use start at zero by declaration,
+  so no random fill can start them set, and they drive no output, so
+  synthesis removes them. The patched slice synthesizes to the release
+  1.1 slice netlist byte for byte, and the patched top to the release
+  1.2 ECO's synthesis netlist.
+
+The change is a patch, ``eco/checks.patch``, applied with the patches of
+release 1.2 to the same copy under ``build/eco/src``. The slice keeps its
+ports and its release 1.1 netlist and layout, and the slice model in the
+top's gate simulation stays the slice's RTL. The checks are shown to work
+as follows.
+
+======================  ========================================================
+run                     what it shows
+======================  ========================================================
+``eco-slice-netlist``   the patched slice RTL synthesizes to the release 1.1
+                        slice netlist, byte for byte
+``lec-slice-eco``       the routed release 1.1 slice is equivalent to the
+                        patched slice RTL (scan held off)
+``eco-one-writer``      the slice's array alone: the check fires on two
+                        enabled ports on one entry after 8 quiet edges, and
+                        does not fire on distinct entries, on a conflict in
+                        the first edges, or after 7 quiet edges; the release
+                        1.1 check fires on the conflict in the first edges
+40-start probe          every compiled gate simulation bench of sign-off, at
+                        both levels, netlists and grades, from starts 1 to 40
+======================  ========================================================
+
+The slice has its own sign-off configurations for release 1.3,
+``signoff/irf_slice_eco.toml`` (800 MHz) and
+``signoff/irf_slice_eco_900.toml`` (900 MHz). They include the slice's
+locked limits and its modes and budgets of each grade, read the patched
+design (``eco/irf_slice.json``: the patched slice RTL, tested where it
+stands by the patched bench of the top), name the release 1.1 slice's
+netlist, DEF and GDS, and add a ``[frozen]`` table that keeps
+``ports``, ``netlist``, ``pins``, ``pin_order``, ``outline``,
+``placement`` and ``clock_tree`` of the routed release 1.1 slice with no
+exception. Sign-off refuses a start that is the final layout itself, and
+these files are that layout, so the start is the same routed DEF with its
+signal wires taken out (``scripts/def_unrouted.py``); no kept item reads
+wires. The top's ECO configurations name these runs for the levels check,
+which so sees the same slice RTL and GDS as the top's.
+
+14.10 Releases
+--------------
 
 The parts of each release are listed below. Sections 1 to 13 hold for
-both releases except where this section says otherwise.
+every release except where this section says otherwise.
 
-=======================  ============================  ============================
-part                     release 1.1                   release 1.2
-=======================  ============================  ============================
-slice layout             routed 1.1 slice              the same
-top layout               routed 1.1 top after its      the ECO'd top
-                         hold step
-RTL, model, testbench    as committed                  the patched copy
-constraints, flow        as committed                  the same, plus the ECO
-                                                       stage
-ERR_COUNT, 0x01C         Fiora-IRF interface,          Fiora-IRF interface,
-                         section 8.3                   sections 6.1 and 8
-top sign-off             ``irf_top``, ``irf_top_900``  ``irf_top_eco``,
-                                                       ``irf_top_eco_900``
-slice sign-off           ``irf_slice``,                the same
-                         ``irf_slice_900``
-=======================  ============================  ============================
+=======================  ======================  ======================  ======================
+part                     release 1.1             release 1.2             release 1.3
+=======================  ======================  ======================  ======================
+slice layout             routed 1.1 slice        the same                the same
+top layout               routed 1.1 top after    the ECO'd top           the same
+                         its hold step
+RTL, model, testbench    as committed            the patched copy        the patched copy with
+                                                                         the checks of 14.9
+constraints, flow        as committed            the same, plus the      the same
+                                                 ECO stage
+ERR_COUNT, 0x01C         Fiora-IRF interface,    Fiora-IRF interface,    as release 1.2
+                         section 8.3             sections 6.1 and 8
+top sign-off             ``irf_top``,            ``irf_top_eco``,        ``irf_top_eco``,
+                         ``irf_top_900``         ``irf_top_eco_900``     ``irf_top_eco_900``
+slice sign-off           ``irf_slice``,          the same                ``irf_slice_eco``,
+                         ``irf_slice_900``                               ``irf_slice_eco_900``
+=======================  ======================  ======================  ======================

@@ -354,9 +354,12 @@ handoff-selftest: | kit
 # if any of them fails. The ECO'd top's own checks run in the ECO's
 # folder.
 #
-# Side by side (runs/memory.rst): at most the slice's two runs with the
-# top's build, or the top's two runs, which peak at about 30 GiB
-# together. The release run runs alone on the machine.
+# Side by side, make signoff holds at most the slice's two runs with the
+# top's build (32.2 GiB at their peak in the recording run of release
+# 1.3) or the top's two runs (24.4 GiB). A third sign-off run, at 14.5 to
+# 18.4 GiB each, would not fit in the machine's 47 GiB beside either
+# pair (Memory of the sign-off runs). The release run runs alone on the
+# machine.
 SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco
 SIGNOFF_CHECKS = signoff-run-slice-ecos signoff-run-ecos lec-slice-eco eco-one-writer floorplan-slice-final \
                  scan-sim-slice $(addprefix eco-,$(ECO_CHECKS))

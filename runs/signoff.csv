@@ -29,6 +29,36 @@ irf_slice_900,setup_slack_ns,0.062773
 irf_slice_900,synth_cells,21409
 irf_slice_900,timed_endpoints,9120
 irf_slice_900,wire_length_um,289536
+irf_slice_eco,bench_groups_per_cycle,1
+irf_slice_eco,bench_workload_end_ns,1543.12
+irf_slice_eco,bench_workload_start_ns,43.125
+irf_slice_eco,cell_area_um2,3749.76
+irf_slice_eco,core_area_um2,7423.03
+irf_slice_eco,die_area_um2,7656.77
+irf_slice_eco,excepted_endpoints,0
+irf_slice_eco,exceptions,2
+irf_slice_eco,hold_slack_ns,0.014005
+irf_slice_eco,period_ns,1.25
+irf_slice_eco,power_mw,7.96282
+irf_slice_eco,setup_slack_ns,0.131773
+irf_slice_eco,synth_cells,21409
+irf_slice_eco,timed_endpoints,9120
+irf_slice_eco,wire_length_um,289536
+irf_slice_eco_900,bench_groups_per_cycle,1
+irf_slice_eco_900,bench_workload_end_ns,1543.12
+irf_slice_eco_900,bench_workload_start_ns,43.125
+irf_slice_eco_900,cell_area_um2,3749.76
+irf_slice_eco_900,core_area_um2,7423.03
+irf_slice_eco_900,die_area_um2,7656.77
+irf_slice_eco_900,excepted_endpoints,0
+irf_slice_eco_900,exceptions,2
+irf_slice_eco_900,hold_slack_ns,0.014005
+irf_slice_eco_900,period_ns,1.111
+irf_slice_eco_900,power_mw,8.94246
+irf_slice_eco_900,setup_slack_ns,0.062773
+irf_slice_eco_900,synth_cells,21409
+irf_slice_eco_900,timed_endpoints,9120
+irf_slice_eco_900,wire_length_um,289536
 irf_top,bench_groups_per_cycle,1
 irf_top,bench_workload_end_ns,1543.12
 irf_top,bench_workload_start_ns,43.125
