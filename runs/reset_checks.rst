@@ -23,19 +23,19 @@ recording build): the slice's runs of release 1.1 and the ECO'd top's
 runs of release 1.2. Failing starts of 40, with the first error of each
 failing run (runs/gatesim_starts_before.txt):
 
-=================  =======  ==============  ============================================
-bench              netlist  failing starts  first error
-=================  =======  ==============  ============================================
-``irf_slice``      synth    17 of 40        ``ready_matches_age`` (13), ``skid_stalls_port``
-                                            (4), at the first edge (1 ns)
-``irf_slice``      final    17 of 40        the same
-``irf_slice_900``  synth    17 of 40        the same
-``irf_slice_900``  final    17 of 40        the same
-``irf_top_eco``    synth    21 of 40        ``one_writer``, in the first edges
-``irf_top_eco``    final    22 of 40        ``one_writer``; start 3 among them
-``irf_top_eco_900``  synth  21 of 40        ``one_writer``
-``irf_top_eco_900``  final  22 of 40        ``one_writer``; start 3 among them
-=================  =======  ==============  ============================================
+=====================  =======  ==============  ============================================
+bench                  netlist  failing starts  first error
+=====================  =======  ==============  ============================================
+``irf_slice``          synth    17 of 40        ``ready_matches_age`` (13), ``skid_stalls_port``
+                                                (4), at the first edge (1 ns)
+``irf_slice``          final    17 of 40        the same
+``irf_slice_900``      synth    17 of 40        the same
+``irf_slice_900``      final    17 of 40        the same
+``irf_top_eco``        synth    21 of 40        ``one_writer``, in the first edges
+``irf_top_eco``        final    22 of 40        ``one_writer``; start 3 among them
+``irf_top_eco_900``    synth    21 of 40        ``one_writer``
+``irf_top_eco_900``    final    22 of 40        ``one_writer``; start 3 among them
+=====================  =======  ==============  ============================================
 
 2,720 runs were made, and 1,318 failed. At the slice, the slice is a
 netlist and the top's RTL checks fire; at the top, the top is a netlist
@@ -51,17 +51,17 @@ have met later shows only in the probe after the fix (section 6).
 
 The four checks below could judge the design before reset had acted.
 
-=========================  ==================  ==================================================
-check                      module              why it judged the first edges
-=========================  ==================  ==================================================
-``one_writer``             ``irf_slice_array`` judged every ``clk`` edge; ``wr_en_q`` and
-                                               ``wr_addr_q`` have no reset, and the slice has no
-                                               reset input
-``ready_matches_age``      ``irf_scoreboard``  disabled only while the registered reset is high,
-                                               and that register starts at random
-``skid_stalls_port``       ``irf_issue``       the same
-``one_write_per_entry``    ``irf_bypass_ctrl`` the same (no start of the probe made it fire)
-=========================  ==================  ==================================================
+=========================  =====================  ==================================================
+check                      module                 why it judged the first edges
+=========================  =====================  ==================================================
+``one_writer``             ``irf_slice_array``    judged every ``clk`` edge; ``wr_en_q`` and
+                                                  ``wr_addr_q`` have no reset, and the slice has no
+                                                  reset input
+``ready_matches_age``      ``irf_scoreboard``     disabled only while the registered reset is high,
+                                                  and that register starts at random
+``skid_stalls_port``       ``irf_issue``          the same
+``one_write_per_entry``    ``irf_bypass_ctrl``    the same (no start of the probe made it fire)
+=========================  =====================  ==================================================
 
 The fix is ``eco/checks.patch`` (Fiora-IRF specification, section 14.9).
 ``one_writer`` arms after 8 ``clk`` edges in a row with every write
@@ -102,20 +102,18 @@ below. A case that must fire passes only if the simulator exits non-zero
 and every failed assertion is ``one_writer`` of entry 24; a case that must
 pass needs exit 0, no failed assertion and BENCH PASS last.
 
-==========  =========  ======================================================  =========
-source      case       inputs                                                  result
-==========  =========  ======================================================  =========
-patched     conflict   8 quiet edges, writes, ports 3 and 7 on entry 24         fired once,
-                       sampled at edge 13                                      at edge 14
-                                                                               (16.875 ns)
-patched     clean      the same with port 7 on entry 25                        passed
-patched     early      ports 3 and 7 on entry 24 at edges 1 and 2, then as     passed
-                       clean
-patched     short      7 quiet edges, then ports 3 and 7 on entry 24           passed
-release 1.1 early      as above                                                fired twice,
-                                                                               at 1.875 and
-                                                                               3.125 ns
-==========  =========  ======================================================  =========
+===========  =========  ====================================================  ===================
+source       case       inputs                                                result
+===========  =========  ====================================================  ===================
+patched      conflict   8 quiet edges, writes, ports 3 and 7 on entry 24,     fired once, at edge
+                        sampled at edge 13                                    14 (16.875 ns)
+patched      clean      the same with port 7 on entry 25                      passed
+patched      early      ports 3 and 7 on entry 24 at edges 1 and 2, then as   passed
+                        clean
+patched      short      7 quiet edges, then ports 3 and 7 on entry 24         passed
+release 1.1  early      as above                                              fired twice, at
+                                                                              1.875 and 3.125 ns
+===========  =========  ====================================================  ===================
 
 The target was seen to fail on a bad input: on a copy of the patched RTL
 whose check can never fire (``1 || ...``), it printed ``ONE WRITER FAIL:
@@ -125,3 +123,59 @@ exited 1.
 An RTL probe of the patched design from random starts was also run: the
 bench compiled from the patched copy with two-state random starts,
 every one of its nine runs from starts 1 to 40 (360 runs), all passed.
+
+5 Sign-off runs
+===============
+
+The recording run, ``make signoff SIGNOFF_RUN=record`` at commit
+8771c77, ran on the build of release 1.2 in 10,668 s; every build step
+found its stamps unchanged. The slice's two runs started beside the build
+of the top and its ECO, as the make target now schedules them.
+
+======================  ===========================================================
+run                     verdict
+======================  ===========================================================
+``irf_slice_eco``       SIGNOFF PASS, 28 passed; frozen 7 of 7 (ports, netlist, pins,
+                        pin order, outline, placement, clock tree); gatesim 18 of 18;
+                        coverage 100% of 81 lines and 7 branches; mutants 30 of 30
+                        and 20 of 20
+``irf_slice_eco_900``   SIGNOFF PASS, 28 passed; the same
+``irf_top_eco``         SIGNOFF FAIL, 29 passed; gatesim 18 of 19 items: every one
+                        of the 18 runs passed, and the 19th item failed on the E8 row
+                        of signoff/pending, under which nothing failed any more
+                        ("remove the row"); levels passed on ``irf_slice_eco``
+``irf_top_eco_900``     SIGNOFF FAIL, 29 passed; the same, levels on
+                        ``irf_slice_eco_900``
+======================  ===========================================================
+
+The row had been left in by mistake when the run started. It was
+removed in commit d895986, which the release run ran (runs/signoff.rst,
+section 12). The top's coverage (100% of 417 lines, 116 of 117
+branches) and mutants (30 of 30, 17 of 20 control) are those of release
+1.2, and the slice's figures are release 1.1's. All the own checks of
+``make signoff`` passed: ``lec-slice-eco``, ``eco-one-writer``, the slice's
+floorplan and scan shift, and the ECO'd top's flat timing, scan shift,
+reset X check, floorplan, cell count, hold gap and IR maps.
+
+6 Probe after the fix
+=====================
+
+The same probe on the benches that the recording run compiled, from
+starts 1 to 40 (runs/gatesim_starts_after.txt):
+
+=======================  =======  ==============  ===========
+bench                    netlist  failing starts  runs
+=======================  =======  ==============  ===========
+``irf_slice_eco``        synth    0 of 40         360
+``irf_slice_eco``        final    0 of 40         360
+``irf_slice_eco_900``    synth    0 of 40         360
+``irf_slice_eco_900``    final    0 of 40         360
+``irf_top_eco``          synth    0 of 40         360
+``irf_top_eco``          final    0 of 40         360
+``irf_top_eco_900``      synth    0 of 40         360
+``irf_top_eco_900``      final    0 of 40         360
+=======================  =======  ==============  ===========
+
+All 2,880 runs passed, the ``error_log`` run included, which the slice's
+benches of release 1.1 did not have. Every bench check and assertion ran
+to the end of every run, so no other check fired from any of these starts.

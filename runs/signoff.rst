@@ -6,8 +6,10 @@
 Sign-off runs
 =========================
 
-The runs of release 1.2, whose top is the ECO'd top, are in sections 9
-and 10. Sections 1 to 8 hold the runs of releases 1.1 and 1.0.
+The runs of release 1.3, whose slice carries the checks that wait for
+reset, are in sections 11 and 12, and those of release 1.2, whose top is
+the ECO'd top, in sections 9 and 10. Sections 1 to 8 hold the runs of
+releases 1.1 and 1.0.
 
 1 Release 1.1 run
 =================
@@ -532,4 +534,84 @@ Error log ECO runs, section 4: flat setup +160.2 and +75.1 ps and hold
 +9.3 ps, 249,297 cells with 1.1% SLVT, a hold gap of at most +6.6 ps,
 and IR maps of 0.49% (VDD) and 0.43% (VSS) at the top. The build steps
 took 26 minutes and the slice's runs 68, with the CI run beside them.
+
+11 Recording run of release 1.3
+===============================
+
+``make signoff SIGNOFF_RUN=record`` ran at commit 8771c77 in the build
+folder of release 1.2 (the build of commit d3c9434), in 10,668 s, with a
+second build of the top and its ECO beside the slice's runs to measure
+memory (Memory of the sign-off runs) and, for a while, the 40-start
+probes of Reset check runs. Every build step found its stamps unchanged.
+Its summary is quoted below.
+
+::
+
+   signoff-build-slice      pass       10 s
+   signoff-build-slice-eco  pass        3 s
+   signoff-build-top-eco    pass       49 s
+   signoff-run-slice-ecos   pass     4167 s
+   signoff-run-ecos         FAIL     6270 s
+   lec-slice-eco            pass       13 s
+   eco-one-writer           pass        1 s
+   floorplan-slice-final    pass        0 s
+   scan-sim-slice           pass        3 s
+   eco-flat-timing          pass      147 s
+   eco-scan-sim-top         pass       16 s
+   eco-reset-xcheck         pass        8 s
+   eco-floorplan-top-final  pass        1 s
+   eco-cell-count           pass        2 s
+   eco-hold-gap-top         pass       22 s
+   eco-ir-maps              pass        4 s
+   total                              10668 s
+   1 failed
+
+::
+
+   SIGNOFF PASS irf_slice_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_slice_eco_900: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL irf_top_eco (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF FAIL irf_top_eco_900 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+
+The ECO'd top's gate simulation passed all 18 runs at each grade, and
+the check failed on its 19th item: the E8 row of signoff/pending, under
+which nothing failed any more, must be removed. The row had been left in
+when the run started; commit d895986 removes it. The slice's runs wrote
+their rows of runs/signoff.csv, and the top's runs rewrote theirs with
+the values of release 1.2. The figures are listed below.
+
+==============================  ============  ============  ============  ============
+figure                          slice 800     slice 900     top 800       top 900
+==============================  ============  ============  ============  ============
+setup at SS, ps                 +131.8        +62.8         +142.7        +65.9
+hold at FF, ps                  +14.0         +14.0         +9.3          +9.3
+power, mW                       7.96          8.94          79.5          89.3
+static IR drop                  0.28%         0.32%         0.44%         0.49%
+frozen                          7 of 7, no    the same      407 added,    the same
+                                exception                   87 removed,
+                                                            0 moved, 862
+                                                            nets
+coverage, lines and branches    100% (81),    the same      100% (417),   the same
+                                100% (7)                    99.1% (116
+                                                            of 117)
+mutants, all and control        30/30, 20/20  the same      30/30, 17/20  the same
+gate simulation runs            18 of 18      18 of 18      18 of 18      18 of 18
+levels                          N/A           N/A           passed        passed
+==============================  ============  ============  ============  ============
+
+The own checks gave the figures of release 1.2: flat setup +160.2 and
++75.1 ps and hold +9.3 ps, 249,297 cells with 1.1% SLVT, a hold gap of
+at most +6.6 ps, and IR maps of 0.49% (VDD) and 0.43% (VSS) at the top.
+``lec-slice-eco`` proved the routed 1.1 slice equal to the patched slice
+RTL in 13 s, and ``eco-one-writer`` gave the results of Reset check runs,
+section 4.
+
+12 Release run of release 1.3
+=============================
+
+``make signoff`` ran on a fresh clone of commit d895986, placed beside
+the locked limits, from an empty build folder, alone on the machine,
+from 18:32. The slice's two runs gave SIGNOFF PASS (29 passed each, the
+lock and record checks compared). The top's two runs had passed every
+check but DRC, still running, when this section was written.
 
