@@ -610,8 +610,50 @@ section 4.
 =============================
 
 ``make signoff`` ran on a fresh clone of commit d895986, placed beside
-the locked limits, from an empty build folder, alone on the machine,
-from 18:32. The slice's two runs gave SIGNOFF PASS (29 passed each, the
-lock and record checks compared). The top's two runs had passed every
-check but DRC, still running, when this section was written.
+the locked limits so that the lock check compares them, from an empty
+build folder, alone on the machine, in 11,786 s (196 minutes). It built
+both 1.1 levels and the ECO to GDS, with the DEFs of the slice, the 1.1
+top and the ECO'd top identical to the recording build's, showed the
+patched slice netlist equal to 1.1's, signed off the slice at both grades
+beside the top's build and then the ECO'd top, and ran the own checks.
+Every step passed. Its summary is quoted below.
 
+::
+
+   signoff-build-slice      pass      251 s
+   signoff-build-slice-eco  pass       30 s
+   signoff-build-top-eco    pass     1661 s
+   signoff-run-slice-ecos   pass     4493 s
+   signoff-run-ecos         pass     6791 s
+   lec-slice-eco            pass       15 s
+   eco-one-writer           pass        0 s
+   floorplan-slice-final    pass        1 s
+   scan-sim-slice           pass        2 s
+   eco-flat-timing          pass      152 s
+   eco-scan-sim-top         pass       12 s
+   eco-reset-xcheck         pass        7 s
+   eco-floorplan-top-final  pass        1 s
+   eco-cell-count           pass        2 s
+   eco-hold-gap-top         pass       22 s
+   eco-ir-maps              pass        7 s
+   total                              11786 s
+   0 failed
+
+::
+
+   SIGNOFF PASS irf_slice_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_slice_eco_900: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS irf_top_eco_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+In each run the lock check compared the project with the locked limits,
+testbench and model, and the record check compared the figures with
+runs/signoff.csv and passed. Gate simulation passed 18 of 18 runs at
+each level and grade, and the top's levels check passed on the slice's
+runs of the same grade. The figures equal the recording run's (section
+11): setup +131.8 and +62.8 ps at the slice and +142.7 and +65.9 ps at
+the top, hold +14.0 and +9.3 ps, IR drop 0.28, 0.32, 0.44 and 0.49%,
+power 7.96, 8.94, 79.5 and 89.3 mW; the ECO's frozen figures 407 added,
+0 moved, 862 nets rerouted. The slice's frozen check counts 27,065 nets
+rerouted, every routed net, because its start has no signal wires
+(Reset check runs, section 5); it moved and added no cell.
