@@ -657,3 +657,12 @@ power 7.96, 8.94, 79.5 and 89.3 mW; the ECO's frozen figures 407 added,
 0 moved, 862 nets rerouted. The slice's frozen check counts 27,065 nets
 rerouted, every routed net, because its start has no signal wires
 (Reset check runs, section 5); it moved and added no cell.
+
+``make handoff`` then built its 105 files in 376 s from that build, with
+the slice's reports from ``irf_slice_eco`` and ``irf_slice_eco_900`` and
+the ECO'd top as ``irf_top``, and the self-tests were run on it:
+``floorplan-selftest``, ``cell-account-selftest``, ``handoff-selftest``,
+``ir-maps-selftest``, ``reset-xcheck-selftest``, ``scan-sim-selftest``,
+``eco-src-selftest`` and ``eco-patch-selftest``, and
+``flat-timing-selftest`` and ``hold-gap-selftest`` in the run folder
+build/eco/tree. All passed.
