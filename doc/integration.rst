@@ -630,12 +630,17 @@ Each port delay of the plain SDC is a number against its clock's source
 edge, and a comment names the reference register that it counts from, so
 any timer reads the file as it stands. Each number holds the clock
 arrival of one corner, so each file serves its own corner and grade
-alone. The output delays include the credit for clock path pessimism
-that sign-off gives between the launching register and the reference
-register. A capturing register of the chip shares the tree of the block
-only up to the clock pin and would not earn that credit, so the
-integrator must take it out (Hand-off runs, sections 2 and 6). The
-comment above each group of ports gives its credit.
+alone. The output delays carry no credit for clock path pessimism,
+because a capturing register of the chip shares the block's clock tree
+only up to the clock pin. The slack of an output is therefore its
+signed-off slack less the credit that sign-off gives between the
+launching register and the reference register, up to 74.7 ps on
+``s_axi_rdata`` at SS. Without the credit, no port group of either level
+has a negative slack at either grade, in either mode, at SS or FF. The
+least margins are +25.0 ps of setup on ``par_err`` of the slice at SS at
+900 MHz (+35.2 ps with the credit) and +5.3 ps of hold on the AXI outputs
+of the top at FF (+17.3 ps). The groups are compared with and without
+the credit in Hand-off runs, section 8.
 
 10 Open items
 =============
@@ -676,11 +681,6 @@ cell count of the top    above plan   36,857 placed cells (36,537 in release    
                                       the release build most of the added cells
                                       were buffers (Top cell account, section
                                       3).
-plain SDC credit         open         The output delays of the plain SDC fold in
-                                      sign-off's credit for clock reconvergence
-                                      pessimism, which a register of the chip
-                                      does not earn. The integrator must take it
-                                      out (section 9).
 skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``    top sign-off at
                                       at the pins lies outside the timing of the  both grades
                                       block, and is held by the rule of section

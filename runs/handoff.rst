@@ -302,3 +302,151 @@ release run (``make signoff`` at commit 254e28a, Sign-off runs, section
 SHA256SUMS. All 24 plain SDC files passed their check, with a largest
 port difference of 0.0059 ps, and ``make handoff-selftest`` passed on the
 same build.
+
+8 Plain SDC without the pessimism credit
+========================================
+
+The output delays of sections 2 and 7 held sign-off's credit for clock
+path pessimism between each launching register and the reference
+register. A capturing register of the chip shares the block's clock tree
+only up to the clock port and does not earn that credit, so the
+integrator had to take it out of every group of outputs. The write step
+now leaves it out. An output delay is its budget less the early arrival
+at the reference (``-max``) or the late one (``-min``), and the credit
+terms of the table in section 2 no longer apply. On the present
+databases the credit was 10.17 to 31.54 ps at the slice and 11.02 to
+74.71 ps at the top at SS (5.17 to 11.50 ps and 6.14 to 40.37 ps at FF),
+the largest on ``s_axi_rdata``.
+
+The check now compares each port with its slack under the project SDC
+with pessimism removal off, which the write step already computed. The
+worst slack of the design is compared with the lesser of the project's
+worst slack and the worst of those port slacks, because the credit is
+given up at the ports alone. Each check report also lists the worst
+setup and hold slack of each port group, with the plain SDC and with the
+project SDC and its credit, and the log gets a line for each group with
+a negative slack. The groups follow the port sections of the project
+SDC, as listed below, and a timed port outside every group fails the
+check.
+
+=============  =============================================================
+level          groups
+=============  =============================================================
+``irf_slice``  ``res_data``, ``opd_data``, ``broadcast`` (``rd_addr``,
+               ``byp_sel``, ``chk_en``, ``wr_addr``, ``wr_en``, ``par_inj``),
+               ``par_err``, ``scan``
+``irf_top``    ``results``, ``operands`` (with ``opd_valid``), ``issue``,
+               ``stall``, ``axi_in``, ``axi_out``, ``scan``, ``resets``
+=============  =============================================================
+
+A third step of the script (``HANDOFF_STEP=table``, in plain Tcl) gathers
+the groups of both levels, grades and modes at SS and FF from the check
+reports into runs/handoff_port_slack.txt. It fails on a missing report,
+on a report whose check failed, on a missing group and on an unparsed
+group line.
+
+8.1 Run
+-------
+
+The 24 SDC files were written and checked in build/handoff_sdc_nocredit
+on the routed slice and the ECO'd top of the build folder, one step at a
+time, in 4 min 23 s. A dry run lists every layout stage, since their
+content stamps are always remade, so the stamps were first recomputed
+outside make and found equal to those on disk. The three layout inputs of the
+SDC rules were then marked old to keep every layout stage out::
+
+    make -o build/irf_slice/11_finish.odb -o build/irf_top_eco/12_eco.odb \
+      -o build/irf_slice/views/irf_slice_SS.lib \
+      HANDOFF_WORK=build/handoff_sdc_nocredit handoff-sdc
+
+All 24 passed, with a largest port difference of 0.002 ps, and no group
+has a negative slack. The slice's check at ``func`` SS, 800 MHz, reads::
+
+    irf_slice_func_SS_800: 693 ports, worst port setup 94.0015 / 94.0015 ps,
+      worst setup 94.0015 / 94.0015 ps, worst port hold 58.0993 / 58.0993
+      ps, worst hold 49.0892 / 49.0892 ps (project / plain), largest port
+      difference 0.0001 ps, 0 warnings: PASS
+
+The groups whose worst slack changes in ``func`` mode are listed below,
+in ps, with the credit and without it. Hold does not depend on the grade.
+The inputs, ``resets`` and the setup of ``axi_out`` keep their slack,
+since no credit reaches their worst paths (the worst ``axi_out`` setup is
+the path from ``s_axi_awvalid`` to ``s_axi_wready``).
+
+=============  ============  =====  =====  =========  =======  =========  =======
+level          group         check  grade  SS,        SS,      FF,        FF,
+                                           credited   plain    credited   plain
+=============  ============  =====  =====  =========  =======  =========  =======
+``irf_slice``  ``opd_data``  setup  800       396.18   386.00     547.66   538.41
+``irf_slice``  ``opd_data``  setup  900       312.78   302.60     464.26   455.01
+``irf_slice``  ``opd_data``  hold   both       96.28    86.11      44.72    35.48
+``irf_slice``  ``par_err``   setup  800       104.18    94.00     227.63   222.46
+``irf_slice``  ``par_err``   setup  900        35.18    25.00     158.63   153.46
+``irf_slice``  ``par_err``   hold   both      110.56    88.64      41.39    36.22
+``irf_slice``  ``scan``      setup  800       292.95   276.42     406.62   401.44
+``irf_slice``  ``scan``      setup  900       153.95   137.42     267.62   262.44
+``irf_top``    ``operands``  setup  800       308.95   279.91     494.58   471.57
+``irf_top``    ``operands``  setup  900       225.55   196.51     411.18   388.17
+``irf_top``    ``operands``  hold   both       64.03    53.00      18.80    12.66
+``irf_top``    ``stall``     setup  800       268.77   239.74     393.55   370.53
+``irf_top``    ``stall``     setup  900       206.50   177.46     331.27   308.26
+``irf_top``    ``stall``     hold   both      137.68   108.64      65.24    42.22
+``irf_top``    ``axi_out``   hold   both       58.64    31.92      17.31     5.28
+``irf_top``    ``scan``      setup  800       316.00   304.98     629.77   623.63
+``irf_top``    ``scan``      setup  900       177.00   165.98     490.77   484.63
+=============  ============  =====  =====  =========  =======  =========  =======
+
+The least margins without the credit are +25.00 ps of setup on
+``par_err`` of the slice at SS, 900 MHz, and +5.28 ps of hold on the AXI
+outputs of the top at FF, which is now the worst hold of the top's plain
+SDC at FF. In ``shift`` mode the functional groups have the 10,000 ps
+tester period, and the ``scan`` groups give the figures of ``func`` mode
+in hold and +7,226.42 ps (slice) and +7,304.98 ps (top) in setup at SS.
+
+8.2 Self-test and bad inputs
+----------------------------
+
+``make HANDOFF_WORK=build/handoff_sdc_nocredit
+HANDOFF_SELFTEST=build/handoff_sdc_nocredit/selftest handoff-selftest``
+passed in 17 s. Its five SDC copies and the 900 MHz write without its
+period fail as before::
+
+    HANDOFF FAIL: irf_slice_func_SS_800: res_data[0] setup slack 214.2231 ps
+      with the plain SDC, 215.2231 ps with the project's
+    HANDOFF FAIL: irf_slice_func_SS_800: par_err[0] has a setup slack with
+      one SDC alone (project '97.300872', plain '')
+    HANDOFF FAIL: irf_slice_func_SS_800: warning: [WARNING STA-0366] port
+      'no_such_port' not found.
+    HANDOFF FAIL: irf_slice_func_SS_900: res_data[0] setup slack 76.2231 ps
+      with the plain SDC, 138.4950 ps with the project's
+    HANDOFF FAIL: irf_slice_func_SS_900: the header gives the 800 MHz
+      grade (1250 ps), not 900 MHz (1111 ps)
+    HANDOFF FAIL: the 900 MHz grade needs a period of 1111 ps, but
+      CLK_PERIOD_PS is unset
+
+Four more bad inputs were run by hand in the same folder, and each
+failed. The slice's ``func`` SS, 800 MHz SDC as the previous write step
+makes it, with the credit, fails the new check 369 times, on the worst
+setup of the design (104.17 ps against 94.00 ps) and on every credited
+output, for example ``opd_data[0] setup slack 484.8360 ps with the plain
+SDC, 474.6660 ps with the project's``. A slack file of the previous write
+step, which holds the credited slacks alone, fails with ``lacks the
+uncredited port slacks, so it must be written again``. A copy of the
+script without the ``par_err`` group fails with ``par_err[0] is in no
+port group``. The table step fails on copies of the reports with one
+report removed, one group value replaced by ``n/a``, one verdict changed
+to FAIL and one group line removed, for example::
+
+    HANDOFF FAIL: build/handoff_sdc_nocredit/table_cases/unparsed/
+      irf_slice_func_FF_900.check: unparsed group line 'par_err        n/a
+      36.22           158.63            41.39'
+
+8.3 Not run
+-----------
+
+``make handoff`` and sign-off were not run, so no hand-off set holds the
+SDC files without the credit yet. The group table covers SS and FF, and
+the TT checks passed without being tabulated. The figures come from the
+router's timer. Sign-off's own reference picks and extraction were not
+compared with them (section 6), and the plain SDC without the credit was
+not read in another timer.
