@@ -6,6 +6,9 @@
 #   lec-slice      the placed slice (6_stitch) against the slice RTL, in CI
 #   lec-slice-eco  the routed release 1.1 slice (final) against the slice
 #                  RTL of release 1.3, the patched copy
+#   lec-slice-recovered, lec-slice-recovered-final
+#                  the placed (6_stitch, in CI) and the routed recovered
+#                  slice of release 1.4 against the patched slice RTL
 LEC_THREADS  = 8
 LEC_BUDGET_S = 1800
 
@@ -60,3 +63,8 @@ $(eval $(call lec_slice_rules,lec-slice,build/lec/irf_slice,$(SLICE_RTL),build/i
 # runs.
 $(eval $(call lec_slice_rules,lec-slice-eco,build/lec/irf_slice_eco,$$(ECO_SLICE_RTL),build/irf_slice/final.odb,build/irf_slice_eco))
 build/lec/irf_slice_eco/inputs/reference.v: build/eco/src/patched
+
+# The recovered slice is the 1.1 netlist in a second layout.
+$(eval $(call lec_slice_rules,lec-slice-recovered,build/lec/irf_slice_recovered,$$(ECO_SLICE_RTL),build/irf_slice_recovered/6_stitch.odb,build/irf_slice_eco))
+$(eval $(call lec_slice_rules,lec-slice-recovered-final,build/lec/irf_slice_recovered_final,$$(ECO_SLICE_RTL),build/irf_slice_recovered/final.odb,build/irf_slice_eco))
+build/lec/irf_slice_recovered/inputs/reference.v build/lec/irf_slice_recovered_final/inputs/reference.v: build/eco/src/patched
