@@ -220,3 +220,4 @@ include tests/tests.mk
 include tests/sim.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/recovered.mk

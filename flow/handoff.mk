@@ -346,13 +346,15 @@ handoff-selftest: | kit
 # Both levels are built to GDS as released, the slice first. The patches
 # of releases 1.2 and 1.3 are applied to a copy of the sources, the
 # patched slice is shown to synthesize to the 1.1 slice netlist, and the
-# release 1.2 ECO is applied to the routed top. The slice is signed off
-# with the checks of release 1.3 at both grades while the top and its
-# ECO are built, then the ECO'd top is signed off at both grades, since
+# release 1.2 ECO is applied to the routed top. The recovered slice of
+# release 1.4 is built from the 1.1 slice's floorplan and grid, and timed
+# flat with the routed 1.3 top. It is signed off at both grades while the
+# top, its ECO and the slice ECO stage on the recovered views are built,
+# then the top on the recovered slice is signed off at both grades, since
 # its levels check names the slice's runs. Every check after the builds
 # runs, so that one failure does not hide another, and the target fails
-# if any of them fails. The ECO'd top's own checks run in the ECO's
-# folder.
+# if any of them fails. The own checks of the top and of the recovered
+# slice run in the recovered slice's folder.
 #
 # Side by side, make signoff holds at most the slice's two runs with the
 # top's build (32.2 GiB at their peak in the recording run of release
@@ -360,24 +362,26 @@ handoff-selftest: | kit
 # 18.4 GiB each, would not fit in the machine's 47 GiB beside either
 # pair (Memory of the sign-off runs). The release run runs alone on the
 # machine.
-SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco
-SIGNOFF_CHECKS = signoff-run-slice-ecos signoff-run-ecos lec-slice-eco eco-one-writer floorplan-slice-final \
-                 scan-sim-slice $(addprefix eco-,$(ECO_CHECKS))
+SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco signoff-build-recovered flat-timing-candidate
+SIGNOFF_CHECKS = signoff-run-recovered-slices signoff-run-recovered-tops lec-slice-recovered-final eco-one-writer \
+                 lef-recovered port-latency-recovered res-data-hold $(addprefix recovered-,$(RECOVERED_CHECKS))
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 .PHONY: signoff signoff-build-top-eco $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
-
 signoff-build-slice: views-slice gds-slice
 signoff-build-slice-eco: eco-slice eco-slice-netlist
+signoff-build-recovered: views-recovered gds-recovered
 signoff-build-top: gds-top
 signoff-build-eco: gds-eco views-eco
+signoff-build-top-recovered: gds-top-recovered views-top-recovered
 
-# The top and its ECO, built one after the other
+# The top, its ECO and the slice ECO stage, built one after the other
 signoff-build-top-eco:
 	$(MAKE) --no-print-directory signoff-build-top
 	$(MAKE) --no-print-directory signoff-build-eco
+	$(MAKE) --no-print-directory signoff-build-top-recovered
 
 # A full run ends in SIGNOFF PASS, and any other verdict fails. The
 # default is a release run, whose figures must lie near the committed
@@ -388,56 +392,45 @@ SIGNOFF_RUN ?= release
 signoff_full = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) --$(SIGNOFF_RUN) --out $(2) 2>&1 | tee $(2).log && \
   { tail -1 $(2).log | grep -q '^SIGNOFF PASS' || { echo "no SIGNOFF PASS verdict in $(2).log"; exit 1; }; }
 
-signoff-run-slice:
+# $(1) step, $(2) configuration, $(3) folder, $(4) what the step needs
+define signoff_step
+.PHONY: $(1)
+$(1): $(4)
 	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_slice.toml,$(SIGNOFF_SLICE_OUT))
+	$$(call signoff_full,$(2),$(3))
+endef
 
-signoff-run-slice-900:
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_slice_900.toml,$(SIGNOFF_SLICE_900_OUT))
-
-signoff-run-top:
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_top.toml,$(SIGNOFF_TOP_OUT))
-
-signoff-run-top-900:
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT))
-
-signoff-run-slice-eco: eco-slice
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_slice_eco.toml,$(SIGNOFF_SLICE_ECO_OUT))
-
-signoff-run-slice-eco-900: eco-slice
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_slice_eco_900.toml,$(SIGNOFF_SLICE_ECO_900_OUT))
-
-signoff-run-eco: eco-src
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_top_eco.toml,$(SIGNOFF_ECO_OUT))
-
-signoff-run-eco-900: eco-src
-	@mkdir -p build/signoff
-	$(call signoff_full,signoff/irf_top_eco_900.toml,$(SIGNOFF_ECO_900_OUT))
+$(eval $(call signoff_step,signoff-run-slice,signoff/irf_slice.toml,$(SIGNOFF_SLICE_OUT),))
+$(eval $(call signoff_step,signoff-run-slice-900,signoff/irf_slice_900.toml,$(SIGNOFF_SLICE_900_OUT),))
+$(eval $(call signoff_step,signoff-run-top,signoff/irf_top.toml,$(SIGNOFF_TOP_OUT),))
+$(eval $(call signoff_step,signoff-run-top-900,signoff/irf_top_900.toml,$(SIGNOFF_TOP_900_OUT),))
+$(eval $(call signoff_step,signoff-run-slice-eco,signoff/irf_slice_eco.toml,$(SIGNOFF_SLICE_ECO_OUT),eco-slice))
+$(eval $(call signoff_step,signoff-run-slice-eco-900,signoff/irf_slice_eco_900.toml,$(SIGNOFF_SLICE_ECO_900_OUT),eco-slice))
+$(eval $(call signoff_step,signoff-run-eco,signoff/irf_top_eco.toml,$(SIGNOFF_ECO_OUT),eco-src))
+$(eval $(call signoff_step,signoff-run-eco-900,signoff/irf_top_eco_900.toml,$(SIGNOFF_ECO_900_OUT),eco-src))
+$(eval $(call signoff_step,signoff-run-recovered,signoff/irf_slice_recovered.toml,$(SIGNOFF_RECOVERED_OUT),eco-slice))
+$(eval $(call signoff_step,signoff-run-recovered-900,signoff/irf_slice_recovered_900.toml,$(SIGNOFF_RECOVERED_900_OUT),eco-slice))
+$(eval $(call signoff_step,signoff-run-top-recovered,signoff/irf_top_recovered.toml,$(SIGNOFF_TOP_RECOVERED_OUT),eco-src))
+$(eval $(call signoff_step,signoff-run-top-recovered-900,signoff/irf_top_recovered_900.toml,$(SIGNOFF_TOP_RECOVERED_900_OUT),eco-src))
 
 # The two grades of a level run side by side, with half the jobs each.
 # Both always finish, and either failing fails the step.
+signoff_pair = $(MAKE) --no-print-directory -k -j 2 $(1) $(1)-900 SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
+
 .PHONY: signoff-run-slices signoff-run-tops signoff-run-slice-ecos signoff-run-ecos
+.PHONY: signoff-run-recovered-slices signoff-run-recovered-tops
 signoff-run-slices:
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-slice-900 \
-	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
-
+	$(call signoff_pair,signoff-run-slice)
 signoff-run-tops:
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-top-900 \
-	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
-
+	$(call signoff_pair,signoff-run-top)
 signoff-run-slice-ecos:
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice-eco signoff-run-slice-eco-900 \
-	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
-
+	$(call signoff_pair,signoff-run-slice-eco)
 signoff-run-ecos:
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-eco signoff-run-eco-900 \
-	  SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
+	$(call signoff_pair,signoff-run-eco)
+signoff-run-recovered-slices:
+	$(call signoff_pair,signoff-run-recovered)
+signoff-run-recovered-tops:
+	$(call signoff_pair,signoff-run-top-recovered)
 
 floorplan-slice-final:
 	FLOORPLAN_DB=build/irf_slice/final.odb FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
@@ -452,15 +445,15 @@ floorplan-top-final:
 cell-count:
 	$(PYTHON) scripts/count_cells.py build/irf_slice/final.def build/irf_top/final.def
 
-# The steps run in order, but the slice's sign-off runs start beside the
-# build of the top and its ECO, which the top's runs and own checks
-# need. If any build fails, no step after it runs. Each step's log goes
-# to build/signoff/steps/.
+# The steps run in order, but the recovered slice's sign-off runs start
+# beside the build of the top, its ECO and the slice ECO stage, which the
+# top's runs and own checks need. If any build fails, no step after it
+# runs. Each step's log goes to build/signoff/steps/.
 SIGNOFF_STEPS = build/signoff/steps
 
 signoff:
 	@mkdir -p $(SIGNOFF_STEPS); failed=0; summary=""; begin=$$(date +%s); \
-	line() { summary+=$$(printf '%-24s %-8s %6s' "$$1" "$$2" "$$3")$$'\n'; }; \
+	line() { summary+=$$(printf '%-30s %-8s %6s' "$$1" "$$2" "$$3")$$'\n'; }; \
 	step() { echo "=== $$1"; local start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1; then line $$1 pass "$$(($$(date +%s) - start)) s"; return 0; \
 	  else line $$1 FAIL "$$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); return 1; fi; }; \
@@ -469,21 +462,22 @@ signoff:
 	  if [ $$built = 1 ]; then step $$build || built=0; else line $$build "not run" ""; fi; \
 	done; \
 	if [ $$built = 1 ]; then \
-	  echo "=== signoff-run-slice-ecos beside signoff-build-top-eco"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory signoff-run-slice-ecos > $(SIGNOFF_STEPS)/signoff-run-slice-ecos.log 2>&1 & slices=$$!; \
+	  echo "=== signoff-run-recovered-slices beside signoff-build-top-eco"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory signoff-run-recovered-slices > $(SIGNOFF_STEPS)/signoff-run-recovered-slices.log 2>&1 & \
+	  slices=$$!; \
 	  step signoff-build-top-eco || built=0; \
-	  if wait $$slices; then line signoff-run-slice-ecos pass "$$(($$(date +%s) - start)) s"; \
-	  else line signoff-run-slice-ecos FAIL "$$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); fi; \
-	  tail -4 $(SIGNOFF_STEPS)/signoff-run-slice-ecos.log; \
+	  if wait $$slices; then line signoff-run-recovered-slices pass "$$(($$(date +%s) - start)) s"; \
+	  else line signoff-run-recovered-slices FAIL "$$(($$(date +%s) - start)) s"; failed=$$((failed + 1)); fi; \
+	  tail -4 $(SIGNOFF_STEPS)/signoff-run-recovered-slices.log; \
 	else \
-	  line signoff-build-top-eco "not run" ""; line signoff-run-slice-ecos "not run" ""; \
+	  line signoff-build-top-eco "not run" ""; line signoff-run-recovered-slices "not run" ""; \
 	fi; \
-	for check in $(filter-out signoff-run-slice-ecos,$(SIGNOFF_CHECKS)); do \
+	for check in $(filter-out signoff-run-recovered-slices,$(SIGNOFF_CHECKS)); do \
 	  if [ $$built = 1 ]; then step $$check; else line $$check "not run" ""; fi; \
 	done; \
 	echo; echo "=== sign-off summary$(if $(DRY_RUN), of a dry run: no step was run)"; \
 	printf '%s' "$$summary"; \
-	printf '%-24s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
+	printf '%-30s %-8s %6d s\n' total "" $$(($$(date +%s) - begin)); \
 	echo "$$failed failed"; \
 	[ $$failed -eq 0 ]
 

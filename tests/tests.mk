@@ -11,7 +11,8 @@ SIGNOFF = signoff
 # another.
 TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 eco-src-selftest \
              signoff-top-eco signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer \
-             test-entries ci-flow lec-slice early-slice early-top early-slice-900 early-top-900 \
+             signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900 \
+             test-entries ci-flow lec-slice-recovered early-slice early-top early-slice-900 early-top-900 \
              floorplan-slice floorplan-selftest
 
 .PHONY: test $(TEST_STEPS)
@@ -96,6 +97,18 @@ signoff-slice-eco-900: eco-src
 	  --out build/signoff/ci-irf_slice_eco_900,build/signoff/ci-irf_slice_eco_900.log)
 
 # ----------------------------------------------------------------------
+# Release 1.4 without layout
+# ----------------------------------------------------------------------
+
+# The recovered slice and the top on it read the same patched copy as
+# the slice and top of release 1.3, whose runs above take its bench, so
+# only their lock and design groups run here.
+signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900: eco-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/$(subst -,_,$(subst signoff-,irf_,$@)).toml -j $(call ci_jobs,$@) \
+	  --only $(SIGNOFF_GROUPS_900) --out build/signoff/ci-$@,build/signoff/ci-$@.log)
+
+# ----------------------------------------------------------------------
 # Bench at each entry count
 # ----------------------------------------------------------------------
 
@@ -111,18 +124,22 @@ test-entries:
 # Slice flow through scan stitching
 # ----------------------------------------------------------------------
 
-# Global placement fails on an unconstrained endpoint, a constraint that
-# matches nothing, a macro off the core or an unconnected supply pin.
-ci-flow: build/irf_slice/6_stitch.odb
+# The released slice is the recovered one of release 1.4, placed from
+# the 1.1 slice's floorplan and grid. Global placement fails on an
+# unconstrained endpoint, a constraint that matches nothing, a macro off
+# the core or an unconnected supply pin.
+CI_SLICE = build/irf_slice_recovered/6_stitch
 
-early-slice: build/irf_slice/6_stitch.odb
+ci-flow: $(CI_SLICE).odb
+
+early-slice: $(CI_SLICE).odb
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice.toml -j $(call ci_jobs,$@) --early build/irf_slice/6_stitch.def \
+	$(call signoff_partial,signoff/irf_slice_recovered.toml -j $(call ci_jobs,$@) --early $(CI_SLICE).def \
 	  --out build/signoff/ci-irf_slice.early,build/signoff/ci-irf_slice.early.log)
 
-early-slice-900: build/irf_slice/6_stitch.odb
+early-slice-900: $(CI_SLICE).odb
 	@mkdir -p build/signoff
-	$(call signoff_partial,signoff/irf_slice_900.toml -j $(call ci_jobs,$@) --early build/irf_slice/6_stitch.def \
+	$(call signoff_partial,signoff/irf_slice_recovered_900.toml -j $(call ci_jobs,$@) --early $(CI_SLICE).def \
 	  --out build/signoff/ci-irf_slice_900.early,build/signoff/ci-irf_slice_900.early.log)
 
 # The top is only synthesized here, with the slice as a black box.
@@ -136,11 +153,11 @@ early-top-900: build/irf_top/1_synth.v
 	$(call signoff_partial,signoff/irf_top_900.toml -j $(call ci_jobs,$@) --early build/irf_top/1_synth.v \
 	  --out build/signoff/ci-irf_top_900.early,build/signoff/ci-irf_top_900.early.log)
 
-floorplan-slice: build/irf_slice/6_stitch.odb
+floorplan-slice: $(CI_SLICE).odb
 	FLOORPLAN_DB=$< FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
 	  $(PNR) scripts/check_floorplan.tcl
 
-floorplan-selftest: build/irf_slice/6_stitch.odb
+floorplan-selftest: $(CI_SLICE).odb
 	scripts/check_floorplan_selftest.sh "$(PNR)" $<
 
 # ----------------------------------------------------------------------
@@ -159,11 +176,12 @@ floorplan-selftest: build/irf_slice/6_stitch.odb
 # Each step's log is build/ci/STEP.log, and a failing step's log ends the
 # output.
 CI_LOGS = build/ci
-CI_BUILT = -o build/irf_slice/1_synth.v -o build/irf_slice/6_stitch.odb -o build/irf_top/1_synth.v
+CI_BUILT = -o build/irf_slice/1_synth.v -o $(CI_SLICE).odb -o build/irf_top/1_synth.v
 CI_LANE_TOP   = signoff-top
 CI_LANE_RTL   = signoff-lock signoff-slice signoff-slice-900 signoff-top-900 eco-src-selftest signoff-top-eco \
-                signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer test-entries
-CI_LANE_FLOW  = ci-flow ci-top-synth lec-slice floorplan-slice floorplan-selftest \
+                signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer signoff-slice-recovered \
+                signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900 test-entries
+CI_LANE_FLOW  = ci-flow ci-top-synth lec-slice-recovered floorplan-slice floorplan-selftest \
                 early-slice+early-slice-900+early-top+early-top-900
 
 .PHONY: ci-top-synth
@@ -172,7 +190,7 @@ ci-top-synth: build/irf_top/1_synth.v
 test:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); begin=$$(date +%s); \
 	run() { local step=$$1 start=$$(date +%s) options=""; \
-	  case $$step in ci-flow|ci-top-synth) ;; lec-slice|floorplan-*|early-*) options="$(CI_BUILT)" ;; esac; \
+	  case $$step in ci-flow|ci-top-synth) ;; lec-slice*|floorplan-*|early-*) options="$(CI_BUILT)" ;; esac; \
 	  if $(MAKE) --no-print-directory $$options $$step > $(CI_LOGS)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  printf '%-22s %-5s %6d s\n' $$step $$result $$(($$(date +%s) - start)) > $(CI_LOGS)/$$step.result; \
 	  echo "--- $$step: $$result"; [ $$result = pass ]; }; \
