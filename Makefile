@@ -219,5 +219,5 @@ clean: clean-slice clean-top
 include tests/tests.mk
 include tests/sim.mk
 include flow/eco.mk
-include flow/handoff.mk
 include flow/recovered.mk
+include flow/handoff.mk

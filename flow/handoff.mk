@@ -167,8 +167,9 @@ views-top: $(TOP_SLOW_VIEW)
 # the top's set holds the flat timing reports too. ASAP7 has one set of
 # extraction rules, so one SPEF serves every corner. Sign-off, flat timing
 # and the IR maps are not run from here. make signoff leaves them, and the
-# set fails without them. The top of the set is the top after the release
-# 1.2 ECO, under the name irf_top, with its checks from the ECO's run
+# set fails without them. The set of release 1.4 holds the recovered
+# slice, and the top on it after the slice ECO stage, under the names
+# irf_slice and irf_top, with their checks from the recovered slice's run
 # folder.
 HANDOFF         = build/handoff
 HANDOFF_WORK    = build/handoff_sdc
@@ -185,21 +186,21 @@ handoff_env_800 = env -u CLK_PERIOD_PS
 handoff_env_900 = env CLK_PERIOD_PS=1111
 
 # build folder of each level, and what its SDC step reads
-handoff_build_irf_slice = build/irf_slice
-handoff_build_irf_top   = $(ECO_TOP)
-handoff_db_irf_slice    = build/irf_slice/11_finish.odb
-handoff_db_irf_top      = $(ECO_TOP)/12_eco.odb $(SLICE_SLOW_VIEW)
+handoff_build_irf_slice = $(RECOVERED)
+handoff_build_irf_top   = $(RECOVERED_TOP)
+handoff_db_irf_slice    = $(RECOVERED)/11_finish.odb
+handoff_db_irf_top      = $(RECOVERED_TOP)/12_eco.odb $(RECOVERED_SLOW_VIEW)
 
 # sign-off runs of each level and grade: the slice with the checks of
 # release 1.3 and the top after the ECO
-handoff_signoff_irf_slice_800 = $(SIGNOFF_SLICE_ECO_OUT)
-handoff_signoff_irf_slice_900 = $(SIGNOFF_SLICE_ECO_900_OUT)
-handoff_signoff_irf_top_800   = $(SIGNOFF_ECO_OUT)
-handoff_signoff_irf_top_900   = $(SIGNOFF_ECO_900_OUT)
+handoff_signoff_irf_slice_800 = $(SIGNOFF_RECOVERED_OUT)
+handoff_signoff_irf_slice_900 = $(SIGNOFF_RECOVERED_900_OUT)
+handoff_signoff_irf_top_800   = $(SIGNOFF_TOP_RECOVERED_OUT)
+handoff_signoff_irf_top_900   = $(SIGNOFF_TOP_RECOVERED_900_OUT)
 
 # IR maps of both levels and the top's flat timing, from the ECO's folder
-HANDOFF_IR_MAPS  = $(ECO_TREE)/$(IR_MAPS)
-HANDOFF_FLAT_DIR = $(ECO_TREE)/$(FLAT_DIR)
+HANDOFF_IR_MAPS  = $(RECOVERED_TREE)/$(IR_MAPS)
+HANDOFF_FLAT_DIR = $(RECOVERED_TREE)/$(FLAT_DIR)
 
 # ----------------------------------------------------------------------
 # Plain SDC and its check
@@ -212,7 +213,7 @@ HANDOFF_FLAT_DIR = $(ECO_TREE)/$(FLAT_DIR)
 handoff_step = $(handoff_env_$(word 3,$(subst _, ,$(3)))) \
   HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(word 1,$(subst _, ,$(3))) \
   HANDOFF_CORNER=$(word 2,$(subst _, ,$(3))) HANDOFF_GRADE=$(word 3,$(subst _, ,$(3))) HANDOFF_DIR=$(HANDOFF_WORK) \
-  HANDOFF_DB=$(handoff_build_$(2))/final.odb $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
+  HANDOFF_DB=$(handoff_build_$(2))/final.odb HANDOFF_SLICE_VIEWS=$(RECOVERED_VIEWS) $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(2)_$(3).$(1).log 2>&1 || \
   { grep 'HANDOFF FAIL' $(HANDOFF_WORK)/$(2)_$(3).$(1).log || tail -20 $(HANDOFF_WORK)/$(2)_$(3).$(1).log; exit 1; }
 
 # $(1) level
@@ -280,7 +281,7 @@ define handoff_set
 	@echo "hand-off set: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in SHA256SUMS"
 endef
 
-handoff: build/irf_slice/final.gds $(SLICE_SLOW_VIEW) gds-eco views-eco handoff-sdc
+handoff: $(RECOVERED)/final.gds $(RECOVERED_SLOW_VIEW) gds-top-recovered views-top-recovered handoff-sdc
 	$(handoff_inputs)
 	$(handoff_set)
 

@@ -297,3 +297,16 @@ FLAT_CANDIDATE = build/flat_timing_candidate
 flat-timing-candidate: $(RECOVERED_SLOW_VIEW) | recovered-tree
 	+$(recovered_tree_make) flat-timing FLAT_DIR=$(FLAT_CANDIDATE) FLAT_TOP_DB=$(CURDIR)/$(ECO_TOP)/final.odb \
 	  2>&1 | tee $(RECOVERED_CHECK_LOGS).flat_candidate.log; exit $${PIPESTATUS[0]}
+
+# Start of the top's frozen table: the routed 1.3 top without its signal
+# wires, which the table does not keep. Where the slice ECO stage finds
+# no end to mend, the top's layout is the 1.3 layout byte for byte, and
+# sign-off refuses a start that is the final layout itself.
+$(RECOVERED_TOP)/frozen_start.hash: $(ECO_TOP)/12_eco.odb FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,scripts/def_unrouted.py $(ECO_TOP)/final.def,$(PYTHON))
+
+$(RECOVERED_TOP)/frozen_start.def: $(RECOVERED_TOP)/frozen_start.hash
+	$(PYTHON) scripts/def_unrouted.py $(ECO_TOP)/final.def $@
+
+gds-top-recovered: $(RECOVERED_TOP)/frozen_start.def

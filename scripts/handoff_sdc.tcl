@@ -145,7 +145,7 @@ if {$step eq "write" && [setting CLK_PERIOD_PS 1250] != $period} {
 
 set database      [setting HANDOFF_DB build/$level/final.odb]
 set project_sdc   constraints/${level}_$mode.sdc
-set slice_view    build/irf_slice/views/irf_slice_$corner.lib
+set slice_view    [setting HANDOFF_SLICE_VIEWS build/irf_slice/views]/irf_slice_$corner.lib
 set plain_sdc     $dir/$name.sdc
 set project_slack $dir/$name.slack
 set test_sdc      [setting HANDOFF_SDC $plain_sdc]
