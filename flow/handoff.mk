@@ -235,8 +235,14 @@ $(HANDOFF_WORK)/irf_top_%: VT_FLAVORS = R L SL
 HANDOFF_CHECKS = $(foreach level,$(HANDOFF_LEVELS),$(foreach name,$(HANDOFF_NAMES),$(HANDOFF_WORK)/$(level)_$(name).check))
 .SECONDARY: $(HANDOFF_CHECKS:.check=.sdc)
 
-.PHONY: handoff-sdc handoff handoff-selftest
+.PHONY: handoff-sdc handoff handoff-selftest handoff-port-slack
 handoff-sdc: $(HANDOFF_CHECKS)
+
+# Each port group's worst slack under the plain SDC, both levels, grades
+# and modes at SS and FF, from the check reports (runs/handoff_port_slack.txt)
+handoff-port-slack: $(HANDOFF_CHECKS)
+	HANDOFF_STEP=table HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_REPORT=runs/handoff_port_slack.txt \
+	  tclsh scripts/handoff_sdc.tcl
 
 # ----------------------------------------------------------------------
 # The set

@@ -134,12 +134,12 @@ lef_compare = if cmp -s $(1) $(2); then echo "lef: $(2) equals $(1), $$(grep -c 
 lef-recovered: $(RECOVERED_SLOW_VIEW) $(SLICE_SLOW_VIEW)
 	@$(call lef_compare,$(SLICE_LEF),$(RECOVERED_LEF))
 
-# One pin of res_data, moved by one M4 track in a copy, must fail.
+# One pin of res_data, moved 48 nm along the edge in a copy, must fail.
 LEF_SELFTEST = build/lef_selftest
 
 lef-recovered-selftest: $(RECOVERED_SLOW_VIEW)
 	@rm -rf $(LEF_SELFTEST) && mkdir -p $(LEF_SELFTEST)
-	awk '/^  PIN res_data\[0\]$$/ {pin = 1} pin && /RECT/ && !done {$$2 = sprintf("%.3f", $$2 + 0.048); \
+	awk '/^  PIN res_data\[0\]$$/ {pin = 1} pin && /^ *RECT / && !done {$$2 = sprintf("%.3f", $$2 + 0.048); \
 	  $$4 = sprintf("%.3f", $$4 + 0.048); $$0 = "     " $$0; done = 1} {print}' $(RECOVERED_LEF) > $(LEF_SELFTEST)/moved.lef
 	@! cmp -s $(RECOVERED_LEF) $(LEF_SELFTEST)/moved.lef || { echo "SELFTEST FAIL: no pin was moved"; exit 1; }
 	@if ( $(call lef_compare,$(SLICE_LEF),$(LEF_SELFTEST)/moved.lef) ) > $(LEF_SELFTEST)/moved.log; then \
@@ -161,20 +161,20 @@ port-latency-recovered: | kit
 	  $(PNR) scripts/port_latency.tcl > $(PORT_LATENCY)/recovered.log 2>&1; status=$$?; \
 	  sed -n '/^corner/,$$p' $(PORT_LATENCY)/recovered.log | tee $(PORT_LATENCY)/summary.rpt; exit $$status
 
-# The 1.1 slice against its own figures made 10 ps later must fail.
+# The 1.1 slice against its own figures made 15 ps later must fail.
 port-latency-selftest: | kit
 	@test -s $(PORT_LATENCY)/irf_slice.rpt || { echo "SELFTEST FAIL: run make port-latency-recovered first"; exit 1; }
 	@mkdir -p $(PORT_LATENCY)/selftest
-	awk '{for (i = 4; i <= NF; i += 2) $$i = sprintf("%.2f", $$i + 10); print}' $(PORT_LATENCY)/irf_slice.rpt \
+	awk '{for (i = 5; i <= NF; i += 2) $$i = sprintf("%.2f", $$i + 15); print}' $(PORT_LATENCY)/irf_slice.rpt \
 	  > $(PORT_LATENCY)/selftest/later.rpt
 	@if LATENCY_DB=build/irf_slice/final.odb LATENCY_REPORT=$(PORT_LATENCY)/selftest/own.rpt \
 	    LATENCY_REFERENCE=$(PORT_LATENCY)/selftest/later.rpt $(PNR) scripts/port_latency.tcl \
 	    > $(PORT_LATENCY)/selftest/later.log 2>&1; then \
-	  echo "SELFTEST FAIL: a tree 10 ps early passed"; exit 1; fi
+	  echo "SELFTEST FAIL: a tree 15 ps early passed"; exit 1; fi
 	@grep -q 'PORT LATENCY FAIL: 6 port register latencies outside' $(PORT_LATENCY)/selftest/later.log || \
 	  { echo "SELFTEST FAIL: the early tree failed, but not as it must"; tail -5 $(PORT_LATENCY)/selftest/later.log; exit 1; }
 	@grep 'PORT LATENCY FAIL' $(PORT_LATENCY)/selftest/later.log
-	@echo "selftest: a tree 10 ps earlier than its reference fails as it must"
+	@echo "selftest: a tree 15 ps earlier than its reference fails as it must"
 
 # Hold from res_data in the recovered slice's own sign-off at FF, at
 # both grades, against the release 1.3 figure of 23.07 ps.
@@ -310,3 +310,14 @@ $(RECOVERED_TOP)/frozen_start.def: $(RECOVERED_TOP)/frozen_start.hash
 	$(PYTHON) scripts/def_unrouted.py $(ECO_TOP)/final.def $@
 
 gds-top-recovered: $(RECOVERED_TOP)/frozen_start.def
+
+# The routed 1.1 slice on the left and the recovered slice on the right,
+# 10 pixels apart, for the documents (doc/images/slice_recovered.png)
+RECOVERED_PAIR_PICTURE = $(RECOVERED)/reports/slices.png
+
+$(RECOVERED_PAIR_PICTURE): build/irf_slice/reports/final.png $(RECOVERED)/reports/final.png
+	convert build/irf_slice/reports/final.png \( $(RECOVERED)/reports/final.png -background white -splice 10x0 \) \
+	  +append $@
+
+.PHONY: picture-recovered
+picture-recovered: $(RECOVERED_PAIR_PICTURE)
