@@ -303,7 +303,7 @@ handoff: $(RECOVERED)/final.gds $(RECOVERED_SLOW_VIEW) gds-top-recovered views-t
 HANDOFF_SELFTEST = build/handoff_selftest
 HANDOFF_CASE     = $(HANDOFF_WORK)/irf_slice_func_SS
 
-handoff_case = HANDOFF_STEP=check HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_GRADE=$(2) \
+handoff_case = HANDOFF_DB=$(handoff_build_irf_slice)/final.odb HANDOFF_STEP=check HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_GRADE=$(2) \
   HANDOFF_DIR=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SELFTEST)/$(1).sdc HANDOFF_REPORT=$(HANDOFF_SELFTEST)/$(1).check \
   $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
@@ -336,7 +336,7 @@ handoff-selftest: | kit
 	    echo "SELFTEST FAIL: the $$name case failed, but not as it must"; tail -5 $(HANDOFF_SELFTEST)/$$name.log; status=1; \
 	  fi; \
 	done; \
-	if env -u CLK_PERIOD_PS HANDOFF_STEP=write HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS \
+	if env -u CLK_PERIOD_PS HANDOFF_DB=$(handoff_build_irf_slice)/final.odb HANDOFF_STEP=write HANDOFF_LEVEL=irf_slice HANDOFF_MODE=func HANDOFF_CORNER=SS \
 	    HANDOFF_GRADE=900 HANDOFF_DIR=$(HANDOFF_SELFTEST) $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_SELFTEST)/period.log 2>&1; then \
 	  echo "SELFTEST FAIL: the 900 MHz write passed without its period"; status=1; \
 	elif grep -q 'HANDOFF FAIL: the 900 MHz grade needs a period of 1111 ps' $(HANDOFF_SELFTEST)/period.log; then \

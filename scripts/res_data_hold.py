@@ -53,8 +53,8 @@ def main():
     for slack, end, start, path in below:
         print(f"  {slack:7.1f} ps  {end} from {start} ({path})")
     if below:
-        fail(f"{len(below)} hold ends from res_data under {floor:.1f} ps")
-    print(f"RES_DATA HOLD PASS: every end at or above {floor:.1f} ps")
+        fail(f"{len(below)} hold ends from res_data under {floor:.2f} ps")
+    print(f"RES_DATA HOLD PASS: every end at or above {floor:.2f} ps")
 
 
 if __name__ == "__main__":
