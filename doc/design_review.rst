@@ -13,8 +13,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. Findings R1 to R21 come from that
 review and S1 to S4 from a second review of the plan. G1 to G4 come from the
-review of the plan for the 900 MHz grade, and E1 to E8 from the review of
-the error log ECO of release 1.2 (section 2). Every finding has a covering
+review of the plan for the 900 MHz grade, E1 to E8 from the review of
+the error log ECO of release 1.2 (section 2), and P1 to P5 from the review
+of the slice power recovery of release 1.4 (section 3). Every finding has a covering
 test or run, listed with the fix or the reason for none. R1 to S4 have all
 been run at least once; the run records in runs/ give the results. G1
 to G4 are covered by the whole 900 MHz sign-off runs of both levels on the
@@ -286,3 +287,73 @@ The review found the following parts of the plan sound:
   section 3).
 - The register names stay unchanged, so the equivalence check can match
   the ECO's netlist to the patched synthesis register by register.
+
+3 Slice power recovery
+======================
+
+3.1 Findings
+------------
+
+The plan for the recovered slice of release 1.4 (specification, section
+15) was given to a reviewer with the requirements, the plan, the release
+1.3 project and a fresh build of it: the slice's sign-off reports, its
+power by instance, the routed slice and its views. The table gives each
+fault with its failing case, the fix in the plan and the run that covers
+it.
+
+====  ========================================  ========  ========================================  ==================================
+ref   failing case                              severity  fix                                       covered by
+====  ========================================  ========  ========================================  ==================================
+P1    A leaner tree moves the slice's port      serious   The latency to the port registers is      ``port-latency-recovered`` (SS and
+      registers out of the flat timing                    held to that of release 1.3, from 14 ps   FF, minimum, mean and maximum, each
+      script's window. In release 1.3 the                 less to 9 ps more, at SS and FF. The      within -14 to +9 ps of the 1.1
+      farthest sits 40.9 ps early at SS                   flat timing script runs on every          slice, with its self-test);
+      against 55.55 ps at 900 MHz; the 20 ps              candidate slice with the 1.3 top before   ``flat-timing-candidate`` in make
+      skew tree of release 1.1 had 13 to                  its sign-off. The flow chooses a root     signoff; the flat timing of the
+      30 ps less latency, which would put them            delay cell that brings the tree back.     top on the recovered slice
+      54 to 71 ps early. The top's tree is
+      frozen and the slice's sign-off never
+      checks the window.
+P2    Hold from ``res_data`` into the slices    serious   The stage 1 branch cells and the          ``res-data-hold`` on the recovered
+      is the flat design's worst (+9.3 ps at              ``res_data`` port buffers stay, and the   slice's sign-off at FF, both
+      FF, to ``u_slice_3/u_bypass.stage1[47]``)           slice's own hold on those ends stays at   grades, with its self-test; the
+      and reads about 14 ps more at the                   or above the release 1.3 figure           flat timing script
+      slice's own sign-off (+23.1 ps).                    (23.07 ps). Ends at slice pins are
+      Smaller branch cells, or port registers             fixed inside the slice: a stage 1 end
+      clocked 9.3 ps later, fail flat hold                short of 28 ps at FF in the flow gets a
+      while the slice still signs off, and the            delay cell on its own branch.
+      top's ECO stage mends only the top's
+      own register pins.
+P3    A ``[frozen]`` table that keeps the       serious   Ports, pins, pin order and outline are    the frozen check of
+      netlist fails by construction, because              kept. Logic is not kept, because the      ``irf_slice_recovered`` and
+      the recovered slice replaces the repair             chains are stitched again for the new     ``irf_slice_recovered_900``;
+      buffers, clock tree and hold cells and              placement; equivalence proves the         ``lec-slice-recovered-final``; the
+      stitches the chains again for its                   function and the scan shift simulation    scan shift simulation of the
+      placement.                                          the chains. The table says so.            recovered slice
+P4    A slice goal of 7.56 mW gives a block of  serious   Slice goals of 7.55 and 8.48 mW, which    the ``power_mw`` goals of the four
+      76.284 mW at 800 MHz, 0.016 mW under the            leave about 0.1 mW for the top.           release 1.4 configurations
+      block goal of 76.3 mW, while the release
+      1.2 ECO alone added 0.017 mW at the top,
+      and release 1.4 may add an ECO stage and
+      new slice pin loads.
+P5    The plan listed leakage beside the        minor     Leakage is given as part of the groups,   the power breakdown of the release
+      groups that already include it, counted             the buffer starts as ranges, and the      1.3 slice (Slice power breakdown
+      the repair buffers by start loosely, and            clock lever as fewer clock buffers and    of release 1.3)
+      named hold cells as the clock tree                  less clock wire.
+      lever, though all hold cells take
+      0.055 mW.
+====  ========================================  ========  ========================================  ==================================
+
+3.2 Parts found sound
+---------------------
+
+The review found the following parts of the plan sound:
+
+- The power figures and goals agree with the sign-off reports of release
+  1.3, and 5% is tight but within reach: about 17% less switched wire, or
+  whole stages of buffers.
+- An abstract equal to the 1.1 slice's byte for byte can be kept while
+  the slice stays RVT and LVT, since the abstract's obstructions name
+  both flavours.
+- The top counts each slice at that slice's own run, and the IR, SLVT
+  and cell limits hold.

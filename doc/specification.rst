@@ -1091,3 +1091,189 @@ top sign-off             ``irf_top``,            ``irf_top_eco``,        ``irf_t
 slice sign-off           ``irf_slice``,          the same                ``irf_slice_eco``,
                          ``irf_slice_900``                               ``irf_slice_eco_900``
 =======================  ======================  ======================  ======================
+
+15 Slice power recovery (release 1.4)
+=====================================
+
+Release 1.4 lowers the power-virus power of the byte slice by a second
+layout of the same design, the release 1.1 slice RTL with the checks of
+release 1.3. The slice is 85% of the block's power, and the eight slices
+are identical, so every 0.1 mW at the slice is 0.8 mW at the block. The
+top keeps its routed database and takes the recovered slice's views.
+
+15.1 Where the power goes
+-------------------------
+
+The release 1.3 slice's power, from its sign-off at both grades, is
+listed below in mW. Leakage is part of each group.
+
+=============================  =======  =======  ======
+group                          800 MHz  900 MHz   share
+=============================  =======  =======  ======
+total                            7.963    8.942  100.0%
+switching                        4.570    5.137   57.4%
+internal                         3.324    3.737   41.7%
+leakage                          0.069    0.069    0.9%
+combinational                    4.970    5.580   62.4%
+sequential (flops)               2.088    2.346   26.2%
+clock (tree buffers, gates)      0.905    1.016   11.4%
+=============================  =======  =======  ======
+
+Wire is 52% of the switching power (2.37 mW at 800 MHz) and 290 mm long,
+189 mm of it in the trees of repair buffers. The 3,856 repair buffers
+carry 2.88 mW, but 2.51 mW of that is the switching of the nets they
+drive, which stays with whatever drives those nets instead. The buffers
+themselves (internal power, leakage and input pins) cost 0.49 mW. The
+main kinds of instance are listed below at 800 MHz, in mW.
+
+========================  ======  =====  ==============================================
+kind                       cells  power  note
+========================  ======  =====  ==============================================
+repair buffers             3,856  2.878  bypass stages 591 buffers in up to 8 levels
+                                         (0.889), logic gates 1,029 (0.913), entry
+                                         words 1,047 (0.266), ``select_q`` 353
+                                         (0.331), ``rd_addr_q`` 180 (0.175)
+flops                      2,148  2.088  the bypass's 940 flops take 1.15
+other logic               11,874  1.210
+clock tree buffers           209  0.866  five LVT levels, 139 of them BUFx12; 53 drive
+                                         one buffer alone
+read mux cells             7,032  0.545
+port buffers                 693  0.256
+hold cells                   444  0.055
+========================  ======  =====  ==============================================
+
+The tables by root and by level, with the method, are in the run record
+Slice power breakdown of release 1.3, and the generated tables of both
+grades beside it.
+
+15.2 Goals and boundary figures
+-------------------------------
+
+The goals are 5% under release 1.3, listed below. The block's goal is
+eight slices at their goal and the top's own power of release 1.3 (15.8
+and 17.7 mW), with about 0.1 mW left for the top's ECO stage and the new
+slice pin loads.
+
+===================  ==========  ==========
+power, mW            800 MHz     900 MHz
+===================  ==========  ==========
+slice, release 1.3   7.96        8.94
+slice goal           7.55        8.48
+block, release 1.3   79.5        89.3
+block goal           76.3        85.7
+===================  ==========  ==========
+
+Two figures at the slice boundary bind the recovered slice, because the
+top's clock tree and layout are kept and cannot follow them.
+
+- The latency to the slice's port registers (those that take a port
+  through buffers, inverters and delay cells alone, or drive one) stays
+  within 14 ps less and 9 ps more than that of the release 1.1 slice, at
+  SS and FF, for the earliest, the mean and the latest register. In
+  release 1.3 the farthest port register sits 40.9 to 41.6 ps early in the
+  top's flat timing, against a window of 55.55 ps at 900 MHz, and hold
+  from ``res_data`` has 9.3 ps. The 1.1 slice's figures, from the flow's
+  extraction, are 230.8, 234.1 and 238.1 ps at SS and 132.0, 134.2 and
+  136.6 ps at FF.
+- The slice's own hold from ``res_data`` at FF stays at or above the
+  release 1.3 figure of 23.07 ps, and the stage 1 branch cells and the
+  ``res_data`` port buffers stay. Ends at slice pins are fixed inside the
+  slice.
+
+The top's flat timing script runs on every candidate slice with the
+routed 1.3 top, before that slice's sign-off. Every locked limit and port
+budget of both levels still holds at both grades; slack may be spent for
+power.
+
+15.3 Levers
+-----------
+
+The levers below were weighed from the release 1.3 reports and tried on
+placements and routed layouts, judged by the flow's own estimate of the
+workload's power. The estimate plays a dump of one slice's ports from the
+bench's workload run through the netlist with its extracted wires. It
+reads 8.15 mW on the release 1.1 slice against sign-off's 7.96 mW, and the
+ratio held within 0.1% on a second layout, so the savings below are
+scaled by it. They are estimates.
+
+===  ========================================  ==============  =========================================
+no.  lever                                     saving, mW      as taken
+===  ========================================  ==============  =========================================
+1    placement and repair priced by the        0.14            every stage that moves or sizes cells
+     workload's power, and the shortest of                     prices the power of the port dump; eight
+     eight placement draws                                     draws in place of four
+2    buffer trees planned from the fan-out     in 1 and 4      the priced repair builds fewer and
+                                                               smaller buffers; a flow that buffers only
+                                                               for limits, without timed placement,
+                                                               took 0.23 mW more
+3    clock tree: fewer and smaller buffers,    0.26            leaves of up to 64 sinks within 60 um at
+     less wire                                                 55 ps of slew at SS, built without
+                                                               looking at data paths; a root delay cell
+                                                               chosen to hold the latency of 15.2
+4    sizing down on paths with slack           0.05            power recovery after setup repair, on
+                                                               half of the paths with slack
+===  ========================================  ==============  =========================================
+
+Giving the slack beyond the target to power as well, in placement or in
+setup repair, saved another 0.01 to 0.07 mW but took the ``par_err``
+outputs to -1.2 ps at 900 MHz once routed, and to +5.0 ps with a 30 ps
+margin, so it is not taken. A denser placement made the wire longer. The
+hold cells, at 0.055 mW, are left as they are, since their 15 ps margin
+covers the top's flat timing.
+
+15.4 What stays
+---------------
+
+The recovered slice keeps the slice's RTL, ports, pins, pin order,
+outline, power grid, scan chain count and scan ports, and its LEF
+abstract equals the 1.1 slice's byte for byte (``make lef-recovered``,
+which fails on a pin moved by one track). It uses RVT and LVT cells only.
+It is built from the 1.1 slice's floorplan and grid in a build folder of
+its own, each stage being the 1.1 stage script run there with the edits
+that the recovered stage lists, so the 1.1 slice flow is unchanged and
+make still rebuilds the 1.1 slice, the 1.1 top and the release 1.2 ECO.
+The scan chains are stitched again for the new placement.
+
+The top keeps the routed database of releases 1.2 and 1.3 and takes the
+recovered slice's LEF, Liberty at SS, TT and FF, and GDS. Its ECO stage is
+the top's hold step with the recovered views and the top's 12 ps margin,
+which mends only the top's own register ends; on the recovered slice it
+found none.
+
+15.5 Sign-off
+-------------
+
+The sign-off configurations of release 1.4 are listed below. Each
+includes the locked limits of its level and grade and reads the patched
+design.
+
+==============================  ========================================================
+configuration                   what it adds
+==============================  ========================================================
+``irf_slice_recovered``,        the recovered layout; ``power_mw`` at most 7.55 and
+``irf_slice_recovered_900``     8.48 mW; ``[frozen]`` from the routed 1.1 slice, keeping
+                                ports, pins, pin order and outline
+``irf_top_recovered``,          the top after the slice ECO stage, with the recovered
+``irf_top_recovered_900``       slice as its macro and the slice's run of the same grade
+                                for the levels check; ``power_mw`` at most 76.3 and
+                                85.7 mW; ``[frozen]`` from the routed 1.3 top, keeping
+                                ports, pins, pin order, outline, placement and clock tree
+==============================  ========================================================
+
+The slice's frozen table keeps no logic, since the chains are stitched
+again; equivalence proves the function and the scan shift simulation the
+chains. The top's layout equals the routed 1.3 top, which sign-off refuses
+as a start, so its start is that layout without its signal wires. make
+signoff of release 1.4 signs off these four configurations and no longer
+those of release 1.3, and runs the project's checks on the top with eight
+recovered slices: flat timing at both grades, scan shift through every
+chain of slice and top, the reset check, the floorplan checks of the
+recovered slice and the top, the cell count, the hold gap and the IR
+maps, with the port latency, the hold from ``res_data`` and the abstract
+of section 15.4.
+
+The plain hand-off SDC of both levels leaves out the clock path pessimism
+credit that sign-off gives between a launching register and the block's
+reference register, because a capturing register of the chip shares the
+tree only up to the clock port. Each port group's slack under it is
+recorded at both grades in the hand-off record.
