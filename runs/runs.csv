@@ -36,3 +36,7 @@ irf_top,eco-1,12_eco,-32.0,-32.0,-24.2,,0,,error log ECO first trial; count adde
 irf_top,eco-2,12_eco,52.1,0,12.0,,0,,new cells sized for setup with start cells held; new flops inserted behind the nearest chain flop; 13 start cells pushed one site by the hold step's delay cells; nets rerouted 892
 irf_top,eco-3,11_patch,52.1,0,4.7,,0,,start cells saved firm; 310 cells copied; 87 swept; chain 36 at 521; frozen alone: 317 added; 0 moved; 683 nets rerouted
 irf_top,eco-3,12_eco,52.1,0,12.0,,0,,90 delay cells (88 on old u_issue and u_bypass_ctrl ends); frozen: 407 added; 87 removed; 0 moved; 862 nets rerouted
+irf_slice_recovered,rec-1,11_finish,-1.2,-1.2,13.6,0,0,3711.1,power-priced placement and repair with slack given away; 64-sink tree leaves; BUFx4 root delay; par_err -1.2 ps at 900 MHz; port registers +9.05 ps at SS (latest); estimate 7.64 mW; sign-off power run 7.469 mW
+irf_slice_recovered,rec-2,11_finish,18.7,0,11.9,0,0,3730.9,rec-1 without slack given away; root delay cell chosen from a list; estimate 7.71 mW
+irf_slice_recovered,rec-3,11_finish,34.1,0,13.2,0,0,3726.0,rec-2 with eight draws; tree without data paths; power recovery after setup repair; estimate 7.67 mW; kept as the recovered slice
+irf_slice_recovered,rec-4,11_finish,5.0,0,12.4,0,0,3728.0,rec-3 with slack given away behind a 30 ps margin; estimate 7.66 mW; dropped

@@ -59,6 +59,36 @@ irf_slice_eco_900,setup_slack_ns,0.062773
 irf_slice_eco_900,synth_cells,21409
 irf_slice_eco_900,timed_endpoints,9120
 irf_slice_eco_900,wire_length_um,289536
+irf_slice_recovered,bench_groups_per_cycle,1
+irf_slice_recovered,bench_workload_end_ns,1543.12
+irf_slice_recovered,bench_workload_start_ns,43.125
+irf_slice_recovered,cell_area_um2,3725.98
+irf_slice_recovered,core_area_um2,7423.03
+irf_slice_recovered,die_area_um2,7656.77
+irf_slice_recovered,excepted_endpoints,0
+irf_slice_recovered,exceptions,2
+irf_slice_recovered,hold_slack_ns,0.013336
+irf_slice_recovered,period_ns,1.25
+irf_slice_recovered,power_mw,7.48932
+irf_slice_recovered,setup_slack_ns,0.125802
+irf_slice_recovered,synth_cells,21409
+irf_slice_recovered,timed_endpoints,9120
+irf_slice_recovered,wire_length_um,285848
+irf_slice_recovered_900,bench_groups_per_cycle,1
+irf_slice_recovered_900,bench_workload_end_ns,1543.12
+irf_slice_recovered_900,bench_workload_start_ns,43.125
+irf_slice_recovered_900,cell_area_um2,3725.98
+irf_slice_recovered_900,core_area_um2,7423.03
+irf_slice_recovered_900,die_area_um2,7656.77
+irf_slice_recovered_900,excepted_endpoints,0
+irf_slice_recovered_900,exceptions,2
+irf_slice_recovered_900,hold_slack_ns,0.013336
+irf_slice_recovered_900,period_ns,1.111
+irf_slice_recovered_900,power_mw,8.41129
+irf_slice_recovered_900,setup_slack_ns,0.056802
+irf_slice_recovered_900,synth_cells,21409
+irf_slice_recovered_900,timed_endpoints,9120
+irf_slice_recovered_900,wire_length_um,285848
 irf_top,bench_groups_per_cycle,1
 irf_top,bench_workload_end_ns,1543.12
 irf_top,bench_workload_start_ns,43.125
@@ -123,3 +153,35 @@ irf_top_eco_900,setup_slack_ns,0.065942
 irf_top_eco_900,synth_cells,21409
 irf_top_eco_900,timed_endpoints,23038
 irf_top_eco_900,wire_length_um,505057
+irf_top_recovered,bench_groups_per_cycle,1
+irf_top_recovered,bench_workload_end_ns,1543.12
+irf_top_recovered,bench_workload_start_ns,43.125
+irf_top_recovered,cell_area_um2,4637.29
+irf_top_recovered,core_area_um2,86117.7
+irf_top_recovered,die_area_um2,86792.2
+irf_top_recovered,excepted_endpoints,212
+irf_top_recovered,exceptions,7
+irf_top_recovered,hold_slack_ns,0.009335
+irf_top_recovered,max_delays_ns,3.75
+irf_top_recovered,period_ns,1.25
+irf_top_recovered,power_mw,75.6718
+irf_top_recovered,setup_slack_ns,0.145276
+irf_top_recovered,synth_cells,21409
+irf_top_recovered,timed_endpoints,23038
+irf_top_recovered,wire_length_um,505057
+irf_top_recovered_900,bench_groups_per_cycle,1
+irf_top_recovered_900,bench_workload_end_ns,1543.12
+irf_top_recovered_900,bench_workload_start_ns,43.125
+irf_top_recovered_900,cell_area_um2,4637.29
+irf_top_recovered_900,core_area_um2,86117.7
+irf_top_recovered_900,die_area_um2,86792.2
+irf_top_recovered_900,excepted_endpoints,212
+irf_top_recovered_900,exceptions,7
+irf_top_recovered_900,hold_slack_ns,0.009335
+irf_top_recovered_900,max_delays_ns,3.333
+irf_top_recovered_900,period_ns,1.111
+irf_top_recovered_900,power_mw,84.9505
+irf_top_recovered_900,setup_slack_ns,0.068548
+irf_top_recovered_900,synth_cells,21409
+irf_top_recovered_900,timed_endpoints,23038
+irf_top_recovered_900,wire_length_um,505057
