@@ -316,7 +316,7 @@ P1    A leaner tree moves the slice's port      serious   The latency to the por
       checks the window.
 P2    Hold from ``res_data`` into the slices    serious   The stage 1 branch cells and the          ``res-data-hold`` on the recovered
       is the flat design's worst (+9.3 ps at              ``res_data`` port buffers stay, and the   slice's sign-off at FF, both
-      FF, to ``u_slice_3/u_bypass.stage1[47]``)           slice's own hold on those ends stays at   grades, with its self-test; the
+      FF, to stage 1 bit 47 of ``u_slice_3``),            slice's own hold on those ends stays at   grades, with its self-test; the
       and reads about 14 ps more at the                   or above the release 1.3 figure           flat timing script
       slice's own sign-off (+23.1 ps).                    (23.07 ps). Ends at slice pins are
       Smaller branch cells, or port registers             fixed inside the slice: a stage 1 end

@@ -19,27 +19,28 @@ register numbers are 7 bits wide. The ports are given in the Fiora-IRF
 interface, section 3, the budgets of both grades in section 3.2 below,
 and the floorplan in the Fiora-IRF specification, section 8.
 
-These notes describe release 1.2, whose top is the release 1.1 top
-changed by the error log ECO (16-bit ERR_COUNT, ERR_LAST at 0x01C; the
-Fiora-IRF specification, section 14). Both levels were laid out from the
-RTL with the flow at the 900 MHz period (900 MHz closure, section 3), and
-the ECO changed only cells and wires of the top beside its error log and
-AXI slave, with no start cell moved. The slice's two whole sign-off runs
-of release 1.1 gave SIGNOFF PASS. The ECO'd top passes every check of its
-whole sign-off at both grades but gate simulation, which fails from one
-random start on an assertion inside the slice and is open (section 10),
+These notes describe release 1.4. Its top is the routed top of releases
+1.2 and 1.3, the release 1.1 top changed by the error log ECO (16-bit
+ERR_COUNT, ERR_LAST at 0x01C; the Fiora-IRF specification, section 14),
+and its eight slices are the recovered slice of release 1.4: a second
+layout of the same slice netlist with 5.9% less power (the specification,
+section 15). The recovered slice keeps the slice's pins, outline, grid
+and scan ports, and its abstract equals that of the earlier slice byte
+for byte, so the top's routes to the slice pins are unchanged. The slice
+ECO stage of release 1.4 found no end of the top to mend, and the top's
+layout is that of release 1.3. In the recording run of release 1.4 all
+four sign-off runs, slice and top at 800 and 900 MHz, gave SIGNOFF PASS,
 and flat timing of the two levels passes at both grades. Leaving aside
-the slices, taps, decap and filler, the ECO'd top holds 36,857 cells with
-4,637.3 um2 of area (36,537 and 4,603.3 um2 in release 1.1). Its
-utilization with the slices is 76.8%, and its layout has no DRC marker in
-the judged rules and no router violation (top sign-off).
+the slices, taps, decap and filler, the top holds 36,857 cells with
+4,637.3 um2 of area. Its utilization with the slices is 76.8%, and its
+layout has no DRC marker in the judged rules and no router violation
+(top sign-off).
 
 Some items stay open. Three control mutants of the top survive its
-testbench, gate simulation of the ECO'd top fails from one random start,
-and the top holds about twice the cells that the specification
-estimated. DRC, LVS, IR drop and the corners are checked in part, and
-sign-off does not check the skew between the clock pins or the switching
-of ``scan_en``. Section 10 lists these items. Each figure below
+testbench, and the top holds about twice the cells that the
+specification estimated. DRC, LVS, IR drop and the corners are checked in
+part, and sign-off does not check the skew between the clock pins or the
+switching of ``scan_en``. Section 10 lists these items. Each figure below
 names the run that gave it, and section 11 lists the runs.
 
 2 Outline
@@ -270,7 +271,8 @@ clock        SS        TT        FF
 ``axi_clk``  491.8 ps  360.2 ps  287.5 ps
 ===========  ========  ========  ========
 
-These are the arrivals of the ECO'd top of release 1.2. The ECO moved
+These are the arrivals of the ECO'd top of release 1.2, whose layout
+releases 1.3 and 1.4 keep. The ECO moved
 them by at most 2.6 ps from release 1.1 (469.4, 350.7 and 283.1 ps for
 ``clk``, 489.2, 358.4 and 286.2 ps for ``axi_clk``).
 
@@ -318,9 +320,15 @@ arrival at the ``clk`` registers of the top, within a window of 5% of the
 corner  top mean  slice port           farthest              spread of
                   registers                                  both levels
 ======  ========  ===================  ====================  ===========
-SS      470.9 ps  429.9 to 456.4 ps    -40.9 ps, u_slice_5   66.1 ps
-FF      281.8 ps  261.1 to 285.4 ps    -20.7 ps, u_slice_5   28.7 ps
+SS      471.7 ps  440.0 to 473.7 ps    -31.6 ps, u_slice_5   56.1 ps
+FF      282.4 ps  256.4 to 291.1 ps    -25.9 ps, u_slice_5   34.7 ps
 ======  ========  ===================  ====================  ===========
+
+These are the arrivals with the recovered slice of release 1.4. With the
+slice of releases 1.1 to 1.3 the farthest port register lay 40.9 ps
+early at SS. The recovered slice's tree holds its port registers within
+-10.3 to -1.5 ps of that slice's at SS and FF (Slice power recovery runs,
+section 6).
 
 No port register lies outside the window of either grade.
 
@@ -333,31 +341,26 @@ tester clock at both grades.
 ==============  =======  ==========  ==========  ===================
 run             grade    setup, SS   hold, FF    setup, shift, SS
 ==============  =======  ==========  ==========  ===================
-slice sign-off  800 MHz  +131.8 ps   +14.0 ps    +7,261.2 ps
-slice sign-off  900 MHz  +62.8 ps    +14.0 ps    +7,261.2 ps
-top sign-off    800 MHz  +142.7 ps   +9.3 ps     +7,387.6 ps
-top sign-off    900 MHz  +65.9 ps    +9.3 ps     +7,387.6 ps
-flat run        800 MHz  +160.2 ps   +9.3 ps     +7,291.2 ps
-flat run        900 MHz  +75.1 ps    +9.3 ps     +7,291.2 ps
+slice sign-off  800 MHz  +125.8 ps   +13.3 ps    +7,246.6 ps
+slice sign-off  900 MHz  +56.8 ps    +13.3 ps    +7,246.6 ps
+top sign-off    800 MHz  +145.3 ps   +9.3 ps     +7,387.6 ps
+top sign-off    900 MHz  +68.5 ps    +9.3 ps     +7,387.6 ps
+flat run        800 MHz  +154.6 ps   +12.0 ps    +7,315.0 ps
+flat run        900 MHz  +64.4 ps    +12.0 ps    +7,315.0 ps
 ==============  =======  ==========  ==========  ===================
 
-At both grades the worst path of the slice is the ``par_err[9]``
-output, against a budget of 850 ps at 800 MHz and 780 ps at 900 MHz. The
-worst path of the top runs from ``res_data[129]`` into its pin of
-``u_slice_0``, timed through the slice's view. The worst flat path at
-900 MHz is the S-cycle loop, from ``u_scoreboard.ready[58]`` to the
-enable of the issue register's clock gate, and at 800 MHz a ``res_data``
-input into the stage 1 registers of ``u_slice_0``.
+At both grades the worst path of the slice is a ``par_err`` output,
+against a budget of 850 ps at 800 MHz and 780 ps at 900 MHz. The worst
+path of the top runs from a ``res_data`` port into its pin of a slice,
+timed through the slice's view.
 
-The least hold of the flat run, in both modes and at both grades, lies on
-``res_data[351]`` into the stage 1 register ``u_bypass.stage1[47]`` of
-``u_slice_3``, with +9.3 ps (+10.6 ps on the release 1.1 top). The slice
-sign-off gives +23.1 ps on the same end, so the flat analysis reads
-13.8 ps less there. The least hold on ends of the top is +11.9 ps, on
-``u_issue.issue_src_ready[134]``. The ECO's 28 new registers moved the
-mean clock arrival of the top's registers, to which the input budgets
-are referenced, by 0.6 ps at FF, and the input paths lost about 1.3 ps of
-hold (Error log ECO runs, section 3).
+The least hold of the flat run, in both modes and at both grades, is
++12.0 ps on an end of the top. Hold from ``res_data`` into the stage 1
+registers of the slices is +15.5 ps (+9.3 ps with the slice of releases
+1.1 to 1.3), and the slice's own sign-off gives at least +25.6 ps on
+those ends. The least hold on ends of the top at its own sign-off is
++9.3 ps, on the scan input of ``u_bypass_ctrl.rd_addr[9]``, as in release
+1.3.
 
 5.6 Hold margin
 ---------------
@@ -372,7 +375,7 @@ layout is listed below (hold gap).
 =======================================  ========================
 figure                                   value
 =======================================  ========================
-ends under 30 ps at sign-off             3,928
+ends under 30 ps at sign-off             3,839
 largest gap, flow less sign-off          +6.6 ps, on
                                          ``u_bypass_ctrl.rd_addr[32]``
 largest gap, ends under 15 ps in flow    +4.6 ps, on 149 ends
@@ -382,7 +385,8 @@ worst end at sign-off                    +9.3 ps, on
                                          (SI), +13.9 ps in the flow
 =======================================  ========================
 
-These are the figures of the ECO'd top of release 1.2. The largest gap
+These are the figures of the top on the recovered slice of release 1.4
+(3,928 ends under 30 ps with the earlier slice). The largest gap
 lies 5.4 ps inside the margin (on the release 1.1 top it was +10.0 ps,
 2.0 ps inside).
 
@@ -560,19 +564,25 @@ listed below.
 =======  =======  =======================  =====  ===============  ===============  =========================
 level    grade    power, SS                share  VDD              VSS              run
 =======  =======  =======================  =====  ===============  ===============  =========================
-slice    800 MHz  7.96 mW                  1.0%   0.28%, 1.79 mV   0.26%, 1.66 mV   slice sign-off
-slice    900 MHz  8.94 mW                  1.0%   0.32%, 2.01 mV   0.30%, 1.86 mV   slice sign-off at 900 MHz
-top      800 MHz  79.5 mW, of which        1.4%   0.44%, 2.75 mV   0.39%, 2.43 mV   top sign-off
-                  63.7 mW in the slices
-top      900 MHz  89.2 mW, of which        1.4%   0.49%, 3.09 mV   0.43%, 2.73 mV   top sign-off at 900 MHz
-                  71.5 mW in the slices
-sum      800 MHz                           2.4%   0.72%            0.65%
-sum      900 MHz                           2.4%   0.81%            0.73%
+slice    800 MHz  7.49 mW                  1.0%   0.26%, 1.61 mV   0.23%, 1.47 mV   slice sign-off
+slice    900 MHz  8.41 mW                  1.0%   0.29%, 1.81 mV   0.26%, 1.65 mV   slice sign-off at 900 MHz
+top      800 MHz  75.7 mW, of which        1.4%   0.44%, 2.75 mV   0.38%, 2.42 mV   top sign-off
+                  59.9 mW in the slices
+top      900 MHz  85.0 mW, of which        1.4%   0.49%, 3.08 mV   0.43%, 2.71 mV   top sign-off at 900 MHz
+                  67.3 mW in the slices
+sum      800 MHz                           2.4%   0.70%            0.61%
+sum      900 MHz                           2.4%   0.78%            0.69%
 =======  =======  =======================  =====  ===============  ===============  =========================
+
+These are the drops of release 1.4, with the recovered slice, whose power
+is 5.9% under that of releases 1.1 to 1.3 (7.96 and 8.94 mW at the slice,
+79.5 and 89.3 mW at the top). The maps are drawn from the 900 MHz
+runs.
 
 The worst drops of the top lie in the north strip, just above the slice
 row, at (206.2, 178.5) um for VDD and (206.2, 178.7) um for VSS at both
-grades (top sign-off and top sign-off at 900 MHz).
+grades, in release 1.4 as before (top sign-off and top sign-off at
+900 MHz).
 
 9 Hand-off files
 ================
@@ -637,9 +647,10 @@ signed-off slack less the credit that sign-off gives between the
 launching register and the reference register, up to 74.7 ps on
 ``s_axi_rdata`` at SS. Without the credit, no port group of either level
 has a negative slack at either grade, in either mode, at SS or FF. The
-least margins are +25.0 ps of setup on ``par_err`` of the slice at SS at
-900 MHz (+35.2 ps with the credit) and +5.3 ps of hold on the AXI outputs
-of the top at FF (+17.3 ps). The groups are compared with and without
+least margins are +23.1 ps of setup on ``par_err`` of the recovered slice
+at SS at 900 MHz (+35.4 ps with the credit; +25.0 ps on the slice of
+releases 1.1 to 1.3) and +5.3 ps of hold on the AXI outputs of the top at
+FF (+17.3 ps). The groups are compared with and without
 the credit in Hand-off runs, section 8.
 
 10 Open items
@@ -663,15 +674,6 @@ top                                   grades, against a bar of 70%. The         
                                       the testbench may not reach inside it
                                       (Surviving control mutants of the top,
                                       sections 1 and 5).
-gate simulation of the   open         The final netlist fails every bench run     top sign-off at
-ECO'd top                             from sign-off's third random start: the     both grades
-                                      slice's ``one_writer`` assertion fires at
-                                      3 ns, before any reset reaches the slice's
-                                      write port registers, which have none.
-                                      The release 1.1 netlists fail the same
-                                      way from about half of all random starts.
-                                      The fix needs a change of the slice
-                                      (design review, E8).
 cell count of the top    above plan   36,857 placed cells (36,537 in release      top sign-off
                                       1.1), slices, taps, decap and filler
                                       aside; in release 1.1, 21,258 were
@@ -709,6 +711,14 @@ corners                  partial      One set of extraction rules serves SS, TT 
                                       only.
 =======================  ===========  ==========================================  ===================
 
+The gate simulation of the ECO'd top, open in release 1.2, passes since
+release 1.3, whose checks wait for reset (design review, E8). The frozen
+check of the top in release 1.4 compares the top with its own 1.3 layout
+without signal wires, because the slice ECO stage changed nothing, and
+the recovered slice's clock skew (24.3 ps at SS, 11.1 ps before) and port
+skew (9.2 ps, 5.0 ps before) pass sign-off with room. Release 1.4 has had
+a recording run but no release run yet.
+
 Two open items of release 1.0 no longer hold on these layouts. The flat
 hold at FF is now +10.6 ps at both grades (section 5.5), and the largest
 gap between the flow's hold and sign-off's is 10.0 ps, inside the ECO
@@ -717,34 +727,31 @@ margin of 12.0 ps (section 5.6).
 11 Runs
 =======
 
-The figures above come from the recording runs of the layouts closed at
-900 MHz and, for the top, of the ECO'd top of release 1.2, listed below
-with their records and targets. The release runs (``make signoff``,
-Sign-off runs, sections 1 and 9) rebuilt the same layouts and gave the
-same figures. Each whole sign-off run checks one level at one grade.
+The figures above come from the recording run of release 1.4
+(``make signoff SIGNOFF_RUN=record`` at commit 3f54b6e; Sign-off runs,
+section 13), unless they name another run, listed below with their
+records and targets. Each whole sign-off run checks one level at one
+grade.
 
-=========================  ==============================================  ======================
+=========================  ==============================================  ===============================
 run                        record                                          target
-=========================  ==============================================  ======================
-top layout                 the routed top after its hold ECO at a 12.0 ps  ``make top``
-                           margin, with its floorplan, area and scan
-                           chain reports (900 MHz closure, sections 3
-                           and 4)
-slice layout               the routed slice closed at 900 MHz, with its    ``make slice``
-                           scan chain report (900 MHz closure, section 3)
-slice sign-off             the whole sign-off run of the slice at          ``make signoff``
-                           800 MHz
-slice sign-off at 900 MHz  the whole sign-off run of the slice at          ``make signoff``
-                           900 MHz
-ECO'd top                  the error log ECO on the routed top, with its   ``make eco-hold``
-                           hold step (Error log ECO runs, sections 2
-                           and 3)
-top sign-off               the whole sign-off run of the ECO'd top at      ``make signoff``
-                           800 MHz (``irf_top_eco``)
-top sign-off at 900 MHz    the whole sign-off run of the ECO'd top at      ``make signoff``
-                           900 MHz (``irf_top_eco_900``)
-flat run                   flat timing of both levels at both grades, on   ``make eco-flat-timing``
-                           the ECO'd top (Error log ECO runs, section 4)
-hold gap                   hold of the flow against sign-off at FF on the  ``make eco-hold-gap-top``
-                           ECO'd top (Error log ECO runs, section 4)
-=========================  ==============================================  ======================
+=========================  ==============================================  ===============================
+top layout                 the routed ECO'd top of release 1.2, kept in    ``make eco-hold``
+                           releases 1.3 and 1.4 (Error log ECO runs,
+                           sections 2 and 3)
+slice layout               the recovered slice of release 1.4 (Slice       ``make recovered``
+                           power recovery runs, sections 4 and 5)
+slice sign-off             the whole sign-off run of the recovered slice   ``make signoff``
+                           at 800 MHz (``irf_slice_recovered``)
+slice sign-off at 900 MHz  the same at 900 MHz                             ``make signoff``
+                           (``irf_slice_recovered_900``)
+top sign-off               the whole sign-off run of the top on the        ``make signoff``
+                           recovered slice at 800 MHz
+                           (``irf_top_recovered``)
+top sign-off at 900 MHz    the same at 900 MHz                             ``make signoff``
+                           (``irf_top_recovered_900``)
+flat run                   flat timing of both levels at both grades, on   ``make recovered-flat-timing``
+                           the top with eight recovered slices
+hold gap                   hold of the flow against sign-off at FF on the  ``make recovered-hold-gap-top``
+                           top
+=========================  ==============================================  ===============================

@@ -1074,23 +1074,23 @@ which so sees the same slice RTL and GDS as the top's.
 The parts of each release are listed below. Sections 1 to 13 hold for
 every release except where this section says otherwise.
 
-=======================  ======================  ======================  ======================
-part                     release 1.1             release 1.2             release 1.3
-=======================  ======================  ======================  ======================
-slice layout             routed 1.1 slice        the same                the same
-top layout               routed 1.1 top after    the ECO'd top           the same
-                         its hold step
-RTL, model, testbench    as committed            the patched copy        the patched copy with
+=======================  ======================  ======================  ======================  ==========================
+part                     release 1.1             release 1.2             release 1.3             release 1.4
+=======================  ======================  ======================  ======================  ==========================
+slice layout             routed 1.1 slice        the same                the same                the recovered slice
+top layout               routed 1.1 top after    the ECO'd top           the same                the same, with the
+                         its hold step                                                           recovered slice's views
+RTL, model, testbench    as committed            the patched copy        the patched copy with   as release 1.3
                                                                          the checks of 14.9
-constraints, flow        as committed            the same, plus the      the same
-                                                 ECO stage
-ERR_COUNT, 0x01C         Fiora-IRF interface,    Fiora-IRF interface,    as release 1.2
+constraints, flow        as committed            the same, plus the      the same                the same, plus the
+                                                 ECO stage                                       recovered slice's flow
+ERR_COUNT, 0x01C         Fiora-IRF interface,    Fiora-IRF interface,    as release 1.2          as release 1.2
                          section 8.3             sections 6.1 and 8
-top sign-off             ``irf_top``,            ``irf_top_eco``,        ``irf_top_eco``,
-                         ``irf_top_900``         ``irf_top_eco_900``     ``irf_top_eco_900``
-slice sign-off           ``irf_slice``,          the same                ``irf_slice_eco``,
-                         ``irf_slice_900``                               ``irf_slice_eco_900``
-=======================  ======================  ======================  ======================
+top sign-off             ``irf_top``,            ``irf_top_eco``,        ``irf_top_eco``,        ``irf_top_recovered``,
+                         ``irf_top_900``         ``irf_top_eco_900``     ``irf_top_eco_900``     ``irf_top_recovered_900``
+slice sign-off           ``irf_slice``,          the same                ``irf_slice_eco``,      ``irf_slice_recovered``,
+                         ``irf_slice_900``                               ``irf_slice_eco_900``   ``irf_slice_recovered_900``
+=======================  ======================  ======================  ======================  ==========================
 
 15 Slice power recovery (release 1.4)
 =====================================

@@ -47,3 +47,28 @@ beside either pair would pass 47 GiB, which is what happened to the
 release 1.2 recording run (a top pair and a slice pair). So the release
 run of release 1.3 runs alone on the machine, and no other sign-off run
 is started beside ``make signoff``.
+
+3 Recording run of release 1.4
+==============================
+
+The recording run of release 1.4 (``make signoff SIGNOFF_RUN=record`` at
+commit 3f54b6e) was watched in the same way, with one group for the
+recovered slice's two runs, one for the two runs of the top on it, and
+one for the layout and synthesis steps. The slice pair ran beside the
+slice ECO stage, the top's GDS and its views, which their content stamps
+mostly took as built. The samples are in runs/memory_record14.csv.
+
+=====================================  =========  ===========================
+group                                  peak GiB   at
+=====================================  =========  ===========================
+recovered slice runs, both grades      34.34      885 s
+top runs on it, both grades            22.59      5,477 s
+layout and synthesis steps             1.55       55 s
+machine in use                         35.15      885 s
+=====================================  =========  ===========================
+
+The slice pair peaks 2.2 GiB above release 1.3's with the top's build,
+within the 47 GiB of the machine, and the top pair 1.8 GiB below. A
+release run, which builds the top from an empty folder beside the slice
+pair, adds the 2.8 GiB of that build (section 1), about 37 GiB in all.
+The release run keeps to two sign-off runs at a time and runs alone.

@@ -6,8 +6,9 @@
 Sign-off runs
 =========================
 
-The runs of release 1.3, whose slice carries the checks that wait for
-reset, are in sections 11 and 12, and those of release 1.2, whose top is
+The recording run of release 1.4, whose slice is the recovered one, is
+in section 13. The runs of release 1.3, whose slice carries the checks
+that wait for reset, are in sections 11 and 12, and those of release 1.2, whose top is
 the ECO'd top, in sections 9 and 10. Sections 1 to 8 hold the runs of
 releases 1.1 and 1.0.
 
@@ -666,3 +667,99 @@ the ECO'd top as ``irf_top``, and the self-tests were run on it:
 ``eco-src-selftest`` and ``eco-patch-selftest``, and
 ``flat-timing-selftest`` and ``hold-gap-selftest`` in the run folder
 build/eco/tree. All passed.
+
+13 Recording run of release 1.4
+===============================
+
+``make signoff SIGNOFF_RUN=record`` ran at commit 3f54b6e in the working
+build, whose 1.1 levels, ECO and recovered slice were already built and
+were taken from their content stamps. Later commits touch only self-tests,
+records and documents. It timed the recovered slice flat with the routed
+1.3 top, signed off the recovered slice at both grades beside the slice
+ECO stage and the top's views, then the top on the recovered slice at
+both grades, and ran the own checks in the recovered slice's run folder,
+build/recovered/tree. Every step passed, in 9,121 s (152 minutes). Its
+summary is quoted below.
+
+::
+
+   signoff-build-slice            pass        6 s
+   signoff-build-slice-eco        pass        2 s
+   signoff-build-recovered        pass        3 s
+   flat-timing-candidate          pass      146 s
+   signoff-build-top-eco          pass       67 s
+   signoff-run-recovered-slices   pass     3465 s
+   signoff-run-recovered-tops     pass     5314 s
+   lec-slice-recovered-final      pass       10 s
+   eco-one-writer                 pass        1 s
+   lef-recovered                  pass        3 s
+   port-latency-recovered         pass       35 s
+   res-data-hold                  pass        0 s
+   recovered-flat-timing          pass       97 s
+   recovered-scan-sim-slice       pass        2 s
+   recovered-scan-sim-top         pass        7 s
+   recovered-reset-xcheck         pass        5 s
+   recovered-floorplan-slice-final pass        1 s
+   recovered-floorplan-top-final  pass        1 s
+   recovered-cell-count           pass        2 s
+   recovered-hold-gap-top         pass       16 s
+   recovered-ir-maps              pass        5 s
+   total                                     9121 s
+   0 failed
+
+::
+
+   SIGNOFF PASS irf_slice_recovered: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_slice_recovered_900: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_top_recovered: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS irf_top_recovered_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check is not applicable in a recording run, which writes the
+figures to runs/signoff.csv instead. The goals passed: slice power 7.489
+and 8.411 mW against 7.55 and 8.48 mW, block power 75.67 and 84.95 mW
+against 76.3 and 85.7 mW. The main figures are listed below against the
+release run of release 1.3 (section 12).
+
+==============================  ============  ============  ============  ============
+figure                          slice 800     slice 900     top 800       top 900
+==============================  ============  ============  ============  ============
+power, release 1.3              7.963 mW      8.942 mW      79.51 mW      89.25 mW
+power, release 1.4              7.489 mW      8.411 mW      75.67 mW      84.95 mW
+setup at SS                     +125.8 ps     +56.8 ps      +145.3 ps     +68.5 ps
+hold at FF                      +13.3 ps      +13.3 ps      +9.3 ps       +9.3 ps
+shift setup at SS               +7,246.6 ps   +7,246.6 ps   +7,387.6 ps   +7,387.6 ps
+IR drop                         0.26%         0.29%         0.44%         0.49%
+placed cells                    26,519        26,519        36,857        36,857
+DRC, router violations          0, 0          0, 0          0, 0          0, 0
+==============================  ============  ============  ============  ============
+
+The top's own figures are those of release 1.3 but for the timing of
+paths through the slice's new views: its layout is the routed 1.3 top
+byte for byte, since the slice ECO stage found no end of the top under
+its 12 ps margin and added no cell. The top's frozen check so counts
+39,471 nets rerouted, every routed net, because its start has no signal
+wires; it moved, added and removed no cell. The slice's frozen check,
+from the routed 1.1 slice, counts 1,421 cells added, 1,457 removed,
+3,294 resized and 25,083 moved, and keeps ports, pins, pin order and
+outline. Gate simulation passed 18 of 18 runs at each level and grade,
+coverage and mutants are those of release 1.3 (slice 100% and 100%,
+30/30 and 20/20; top 100% and 99.1%, 30/30 and 17/20), and the top's
+levels check passed on the recovered slice's runs of the same grade.
+
+The own checks passed: flat setup +154.6 and +64.4 ps and hold +12.0 ps
+at both grades (+160.2, +75.1 and +9.3 ps in release 1.3), with hold from
+``res_data`` into the slices at +15.5 ps and the farthest slice port
+register 31.6 ps early at SS against a window of 55.55 ps at 900 MHz;
+scan shift through the 4 chains of the recovered slice (537 flops each)
+and the 39 of the top; no unknown control output after reset; the
+floorplan checks of the recovered slice and the top; 249,009 cells with
+1.1% SLVT; a hold gap of at most +6.6 ps; IR maps of 0.29% and 0.26% at
+the slice and 0.49% and 0.43% at the top. The abstract equals the 1.1
+slice's, the port registers lie within -10.3 to -1.5 ps of the 1.1
+slice's at SS and FF, the least hold from ``res_data`` at the slice's
+own sign-off is +25.6 ps, and ``lec-slice-recovered-final`` proved the
+routed recovered slice equal to the patched slice RTL.
+
+No release run of release 1.4 (a fresh clone beside the locked files,
+from an empty build folder, alone on the machine, ``--release``) has been
+made, so release 1.4 is not yet released.

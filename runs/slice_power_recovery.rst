@@ -2,9 +2,9 @@
 .. slice_power_recovery.rst: the recovered slice of release 1.4
 .. ---------------------------------------------------------------------
 
-======================================
+=======================================
 Slice power recovery runs (release 1.4)
-======================================
+=======================================
 
 1 Method
 ========
@@ -33,18 +33,18 @@ first row.
 =====  ==============================================  ========  =======  ========  ========
 trial  settings                                        HPWL, um  buffers  WNS, ps   est., mW
 =====  ==============================================  ========  =======  ========  ========
-e0     as the 1.1 slice                                 255,228    3,823  +45.2     7.58
-e13    placement and repair priced by the workload      256,438    3,999  +60.0     7.44
-e14    slack beyond the target given for power          256,080    3,819  +33.8     7.56
-e1     both                                             256,986    3,910  +49.2     7.40
-e8     e1, power at 8 and period at 20 (area a %)      259,692    4,454  +45.2     7.40
-e10    e1, period at 0.5 (area a %)                    257,995    3,924  +42.1     7.39
-e12    e10 at a density of 0.70                        255,065    3,813  +46.3     7.39
-e3     e1 at a density of 0.75                         256,312    3,525  +39.0     7.46
-e4     e1 at a density of 0.85                         278,146    4,141  +38.6     7.55
-e5     as the 1.1 slice at a density of 0.75           256,141    3,431  +60.9     7.75
-e6     e1 without timed placement                      265,916    2,089  +41.0     7.71
-e7     as the 1.1 slice without timed placement        272,939    3,357  +61.6     7.82
+e0     as the 1.1 slice                                 255,228    3,823  +45.2         7.58
+e13    placement and repair priced by the workload      256,438    3,999  +60.0         7.44
+e14    slack beyond the target given for power          256,080    3,819  +33.8         7.56
+e1     both                                             256,986    3,910  +49.2         7.40
+e8     e1, power at 8 and period at 20 (area a %)       259,692    4,454  +45.2         7.40
+e10    e1, period at 0.5 (area a %)                     257,995    3,924  +42.1         7.39
+e12    e10 at a density of 0.70                         255,065    3,813  +46.3         7.39
+e3     e1 at a density of 0.75                          256,312    3,525  +39.0         7.46
+e4     e1 at a density of 0.85                          278,146    4,141  +38.6         7.55
+e5     as the 1.1 slice at a density of 0.75            256,141    3,431  +60.9         7.75
+e6     e1 without timed placement                       265,916    2,089  +41.0         7.71
+e7     as the 1.1 slice without timed placement         272,939    3,357  +61.6         7.82
 =====  ==============================================  ========  =======  ========  ========
 
 Pricing the workload's power (e13) is the lever: 0.14 mW, 1.8%. Giving
@@ -194,3 +194,54 @@ priced placement shortens the nets that switch most. The flops' power
 rose by 0.04 mW, 0.03 of it in the bypass flops that the repair sized
 up. The tables by kind, root, level and clock level of both grades, set
 against release 1.3, are generated in runs/slice_power_recovered.txt.
+
+6 Boundary and top
+==================
+
+The checks of the recovered slice's boundary, in the recording run, are
+listed below.
+
+=================================  ==========================================  =================================
+check                              result                                      target
+=================================  ==========================================  =================================
+abstract                           equal to the 1.1 slice's, 696 pins          ``make lef-recovered``
+port register latency              SS -9.5, -6.9, -5.9 ps; FF -10.3, -4.5,     ``make port-latency-recovered``
+(earliest, mean, latest)           -1.5 ps against the 1.1 slice; window -14
+                                   to +9 ps
+hold from ``res_data``, FF         +25.6 ps at the worst of 488 ends (both     ``make res-data-hold``
+                                   grades), floor 23.07 ps
+flat timing with the 1.3 top       passed at both grades before the slice's    ``make flat-timing-candidate``
+                                   sign-off
+=================================  ==========================================  =================================
+
+Each check was seen to fail on a bad input: the abstract with one pin of
+``res_data[0]`` moved by 48 nm, the latency against a reference 15 ps
+later, and the hold check on a table with one end at 20 ps and on one
+without hold rows (``lef-recovered-selftest``, ``port-latency-selftest``,
+``res-data-hold-selftest``).
+
+The top took the recovered slice's views on its routed 1.3 database. The
+slice ECO stage (the top's hold step with the recovered views and its
+12 ps margin) read the top's own hold at FF and the flat hold ends, found
+no end under the margin, and added no cell, so the top's layout is the
+1.3 layout byte for byte. Its setup at SS rose by 2.6 ps at both grades
+(+145.3 and +68.5 ps), its hold stayed +9.3 ps, and the block's power fell
+to 75.67 and 84.95 mW. In the flat timing, hold from ``res_data`` into the
+slices rose from +9.3 to +15.5 ps, and the worst flat hold, +12.0 ps, now
+lies on an end of the top.
+
+7 Not checked, or weaker than planned
+=====================================
+
+- The savings of section 3.3 of the specification were judged by the
+  flow's estimate, calibrated on two layouts; only the chosen layout and
+  layout 1 have a sign-off power figure.
+- Layout 1 had a sign-off power run before its flat timing. It was not
+  taken further: its latency check failed, and it missed 900 MHz.
+- The clock skew of the recovered slice is 24.3 ps at SS, against 11.1
+  ps in 1.1, and the port skew 9.2 ps, against 5.0. Both pass sign-off's
+  clock check, and the flat window has 23.9 ps to spare.
+- The top's frozen check compares the top with its own 1.3 layout
+  without wires, because the two are the same; it would not see a change
+  of wires alone, and none was made.
+- The release run of release 1.4 has not been made.
