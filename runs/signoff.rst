@@ -760,6 +760,19 @@ slice's at SS and FF, the least hold from ``res_data`` at the slice's
 own sign-off is +25.6 ps, and ``lec-slice-recovered-final`` proved the
 routed recovered slice equal to the patched slice RTL.
 
+``make handoff`` then built the release 1.4 set, 105 files, in 23 s from
+that build, with the recovered slice as ``irf_slice`` and the top on it
+as ``irf_top``; its slice GDS, LEF and Liberty are the recovered slice's.
+The self-tests were run on it: ``floorplan-selftest``,
+``cell-account-selftest``, ``handoff-selftest``, ``ir-maps-selftest``,
+``reset-xcheck-selftest``, ``scan-sim-selftest``, ``eco-src-selftest``,
+``eco-patch-selftest``, ``lef-recovered-selftest``,
+``port-latency-selftest`` and ``res-data-hold-selftest``, and
+``flat-timing-selftest`` and ``hold-gap-selftest`` in the run folder
+build/recovered/tree. All passed. The CI sequence on a fresh clone of
+commit bdee625, with an empty home folder, passed 25 of 25 steps in
+1,057 s.
+
 No release run of release 1.4 (a fresh clone beside the locked files,
 from an empty build folder, alone on the machine, ``--release``) has been
 made, so release 1.4 is not yet released.
