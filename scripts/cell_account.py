@@ -15,6 +15,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import plain, read_def
+
 def fail(message):
     print(f"ACCOUNT FAIL: {message}")
     sys.exit(1)
@@ -29,15 +33,7 @@ def read_text(path):
 
 
 def read_lines(path):
-    try:
-        with open(path) as file:
-            yield from enumerate(file, 1)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-
-
-def plain(name):
-    return re.sub(r"\\(.)", r"\1", name)
+    return def_reader.read_lines(path, fail)
 
 
 def code(text):
@@ -176,152 +172,6 @@ def read_netlist(path, top):
 
 
 # ---------------------------------------------------------------------
-# DEF
-# ---------------------------------------------------------------------
-
-SKIPPED = {"VIAS", "SPECIALNETS", "BLOCKAGES", "PROPERTYDEFINITIONS", "NONDEFAULTRULES",
-           "REGIONS", "GROUPS", "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES"}
-HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
-          "TRACKS", "GCELLGRID", "HISTORY", "TECHNOLOGY"}
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(\s+\+.*)?$", re.S)
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-
-
-class Design:
-    def __init__(self, path):
-        self.path = path
-        self.name = None
-        self.components = {}
-        self.pins = {}
-        self.nets = {}
-
-
-def read_def(path, with_nets):
-    """Components, and with_nets also the pins and the connections of each net."""
-    design = Design(path)
-    section = None
-    declared = {}
-    counted = collections.Counter()
-    statement = []
-    statement_line = 0
-    net_name = None
-    net_done = False
-    ended = False
-
-    def unparsed(number, text):
-        fail(f"{path} line {number}: unparsed line '{text.strip()[:70]}'")
-
-    for number, line in read_lines(path):
-        stripped = line.strip()
-        if not stripped or stripped.startswith("#"):
-            continue
-        if ended:
-            unparsed(number, line)
-
-        if section is None:
-            words = stripped.split()
-            if words[0] in ("COMPONENTS", "PINS", "NETS") or words[0] in SKIPPED:
-                section = words[0]
-                if section in ("COMPONENTS", "PINS", "NETS"):
-                    if not re.fullmatch(r"\S+\s+\d+\s*;", stripped):
-                        unparsed(number, line)
-                    declared[section] = int(words[1])
-            elif words[0] == "END" and words[1:] == ["DESIGN"]:
-                ended = True
-            elif words[0] in HEADER:
-                if words[0] == "DESIGN":
-                    design.name = words[1]
-                if not stripped.endswith(";"):
-                    unparsed(number, line)
-            else:
-                unparsed(number, line)
-            continue
-
-        if stripped == f"END {section}":
-            if statement:
-                unparsed(statement_line, " ".join(statement))
-            section = None
-            continue
-        if section in SKIPPED:
-            continue
-        if section == "NETS" and not with_nets:
-            continue
-
-        if section == "NETS":
-            if stripped.startswith("- "):
-                if net_name is not None:
-                    unparsed(number, line)
-                match = re.match(r"-\s+(\S+)(.*)$", stripped)
-                net_name = plain(match[1])
-                if net_name in design.nets:
-                    fail(f"{path} line {number}: net {net_name} appears twice")
-                design.nets[net_name] = []
-                counted["NETS"] += 1
-                net_done = False
-                rest = match[2]
-            elif net_name is None:
-                unparsed(number, line)
-            else:
-                rest = stripped
-            if not net_done:
-                head, plus, _ = rest.partition("+")
-                head, semicolon, _ = head.partition(";")
-                found = CONNECTION.findall(head)
-                if CONNECTION.sub("", head).strip():
-                    unparsed(number, line)
-                for inst, pin in found:
-                    design.nets[net_name].append((plain(inst), plain(pin)))
-                if plus or semicolon:
-                    net_done = True
-            if stripped.endswith(";"):
-                net_name = None
-            continue
-
-        if not statement:
-            if not stripped.startswith("- "):
-                unparsed(number, line)
-            statement_line = number
-        statement.append(stripped)
-        if not stripped.endswith(";"):
-            continue
-        text = " ".join(statement)[:-1].strip()
-        statement = []
-        if section == "COMPONENTS":
-            match = COMPONENT.fullmatch(text)
-            if not match:
-                unparsed(statement_line, text)
-            name = plain(match[1])
-            if name in design.components:
-                fail(f"{path} line {statement_line}: component {name} appears twice")
-            design.components[name] = match[2]
-            counted["COMPONENTS"] += 1
-        elif section == "PINS":
-            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", text)
-            if not match:
-                unparsed(statement_line, text)
-            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", text)
-            special = re.search(r"\+\s+SPECIAL\b", text)
-            counted["PINS"] += 1
-            if not special:
-                if not direction:
-                    unparsed(statement_line, text)
-                design.pins[plain(match[1])] = (plain(match[2]), direction[1])
-
-    if section is not None:
-        fail(f"{path}: the file ends inside {section}")
-    if not ended:
-        fail(f"{path}: no END DESIGN")
-    if "COMPONENTS" not in declared:
-        fail(f"{path}: no COMPONENTS section")
-    if with_nets and ("NETS" not in declared or "PINS" not in declared):
-        fail(f"{path}: no PINS or NETS section")
-    for name, count in declared.items():
-        if (name != "NETS" or with_nets) and counted[name] != count:
-            fail(f"{path}: {counted[name]} {name.lower()} read, the header says {count}")
-    return design
-
-
-# ---------------------------------------------------------------------
 # Kinds
 # ---------------------------------------------------------------------
 
@@ -388,9 +238,9 @@ class Netlist:
         self.net_of = {}
         self.loads = collections.defaultdict(list)
         self.driver = {}
-        for net, connections in design.nets.items():
+        for net, wired in design.nets.items():
             drivers = []
-            for inst, pin in connections:
+            for inst, pin in wired.connections:
                 if inst == "PIN":
                     if pin not in design.pins:
                         fail(f"{design.path}: net {net} names port {pin}, which PINS lacks")
@@ -800,12 +650,12 @@ def main():
     for path in arguments.block_lib:
         read_block_directions(path, macros)
 
-    stages = [(stage_name(path), read_def(path, False).components) for path in arguments.stages[:-1]]
+    stages = [(stage_name(path), read_def(path, fail).components) for path in arguments.stages[:-1]]
     last_path = arguments.stages[-1]
     trace_path = arguments.trace or last_path
     if arguments.trace:
-        stages.append((stage_name(last_path), read_def(last_path, False).components))
-    design = read_def(trace_path, True)
+        stages.append((stage_name(last_path), read_def(last_path, fail).components))
+    design = read_def(trace_path, fail, nets=True)
     if not arguments.trace:
         stages.append((stage_name(last_path), design.components))
     elif design.components != stages[-1][1]:

@@ -7,12 +7,15 @@ import argparse
 import collections
 import contextlib
 import glob
-import gzip
 import io
 import json
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import plain, read_def
 
 PLATFORM = "/opt/orfs/flow/platforms/asap7"
 CELL_LEFS = [f"{PLATFORM}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
@@ -26,16 +29,7 @@ def fail(message):
 
 
 def read_lines(path):
-    try:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as file:
-            yield from enumerate(file, 1)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror or error}")
-
-
-def plain(name):
-    return re.sub(r"\\(.)", r"\1", name)
+    return def_reader.read_lines(path, fail)
 
 
 def short(master):
@@ -317,198 +311,6 @@ def read_spef(folder):
     if not capacitance:
         fail(f"{path}: no nets")
     return capacitance
-
-
-# ---------------------------------------------------------------------
-# Routed DEF
-# ---------------------------------------------------------------------
-
-SKIPPED = {"VIAS", "SPECIALNETS", "BLOCKAGES", "PROPERTYDEFINITIONS", "NONDEFAULTRULES",
-           "REGIONS", "GROUPS", "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES"}
-HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
-          "TRACKS", "GCELLGRID", "HISTORY", "TECHNOLOGY"}
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-WIRING = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|RECT\s*\([^)]*\)|VIRTUAL\s*\([^)]*\)|"
-                    r"MASK\s+\d+|[A-Za-z_][\w\[\].]*")
-NET_OPTIONS = {"USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "PROPERTY", "FIXEDBUMP"}
-
-
-class Net:
-    def __init__(self):
-        self.connections = []
-        self.use = "SIGNAL"
-        self.length = 0.0
-
-
-class Design:
-    def __init__(self):
-        self.components = {}
-        self.pins = {}
-        self.nets = {}
-        self.scale = None
-
-
-def wire_length(text, net, scale, where):
-    """Adds the segments of one wiring statement, '*' repeating a coordinate."""
-    _, _, rest = text.strip().partition(" ")
-    if WIRING.sub("", rest).strip():
-        fail(f"{where}: unparsed wiring '{WIRING.sub('', rest).strip()[:40]}'")
-    point = None
-    for match in WIRING.finditer(rest):
-        if match[1] is None:
-            continue
-        try:
-            x = point[0] if match[1] == "*" else int(match[1])
-            y = point[1] if match[2] == "*" else int(match[2])
-        except (TypeError, ValueError):
-            fail(f"{where}: unparsed point '{match[0]}'")
-        if point is not None:
-            net.length += (abs(x - point[0]) + abs(y - point[1])) / scale
-        point = (x, y)
-
-
-def read_def(folder):
-    path = os.path.join(folder, "layout", "final.def")
-    design = Design()
-    section = None
-    declared = {}
-    statement = []
-    statement_line = 0
-    net = None
-    wiring = False
-    ended = False
-
-    def unparsed(number, text):
-        fail(f"{path} line {number}: unparsed line '{text.strip()[:70]}'")
-
-    for number, line in read_lines(path):
-        stripped = line.strip()
-        if not stripped or stripped.startswith("#"):
-            continue
-        if ended:
-            unparsed(number, line)
-
-        if section is None:
-            words = stripped.split()
-            if words[0] in ("COMPONENTS", "PINS", "NETS") or words[0] in SKIPPED:
-                section = words[0]
-                if section in ("COMPONENTS", "PINS", "NETS"):
-                    if not re.fullmatch(r"\S+\s+\d+\s*;", stripped):
-                        unparsed(number, line)
-                    declared[section] = int(words[1])
-            elif words[0] == "END" and words[1:] == ["DESIGN"]:
-                ended = True
-            elif words[0] in HEADER:
-                if words[0] == "UNITS":
-                    match = re.fullmatch(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", stripped)
-                    if not match:
-                        unparsed(number, line)
-                    design.scale = int(match[1])
-                if not stripped.endswith(";"):
-                    unparsed(number, line)
-            else:
-                unparsed(number, line)
-            continue
-
-        if stripped == f"END {section}":
-            if statement or net is not None:
-                unparsed(number, line)
-            section = None
-            continue
-        if section in SKIPPED:
-            continue
-
-        if section == "NETS":
-            ends = stripped.endswith(";")
-            body = stripped[:-1] if ends else stripped
-            if body.startswith("- "):
-                if net is not None:
-                    unparsed(number, line)
-                words = body.split(None, 2)
-                if len(words) < 2:
-                    unparsed(number, line)
-                name = plain(words[1])
-                if name in design.nets:
-                    fail(f"{path} line {number}: net {name} appears twice")
-                net = design.nets[name] = Net()
-                wiring = False
-                body = words[2] if len(words) > 2 else ""
-            elif net is None:
-                unparsed(number, line)
-            while body:
-                if body.startswith("+"):
-                    words = body[1:].split(None, 2)
-                    if not words:
-                        unparsed(number, line)
-                    if words[0] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-                        wiring = True
-                        if design.scale is None:
-                            fail(f"{path}: no UNITS before the nets")
-                        wire_length(body[1:].split(None, 1)[1], net, design.scale, f"{path} line {number}")
-                        body = ""
-                    elif words[0] in NET_OPTIONS and len(words) >= 2:
-                        if words[0] == "USE":
-                            net.use = words[1]
-                        body = words[2] if len(words) > 2 else ""
-                    else:
-                        unparsed(number, line)
-                elif body.startswith("NEW "):
-                    if not wiring:
-                        unparsed(number, line)
-                    wire_length(body[4:], net, design.scale, f"{path} line {number}")
-                    body = ""
-                elif wiring:
-                    unparsed(number, line)
-                else:
-                    head, plus, tail = body.partition("+")
-                    if CONNECTION.sub("", head).strip():
-                        unparsed(number, line)
-                    for inst, pin in CONNECTION.findall(head):
-                        net.connections.append((plain(inst), plain(pin)))
-                    body = plus + tail
-            if ends:
-                net = None
-            continue
-
-        if not statement:
-            if not stripped.startswith("- "):
-                unparsed(number, line)
-            statement_line = number
-        statement.append(stripped)
-        if not stripped.endswith(";"):
-            continue
-        text = " ".join(statement)[:-1].strip()
-        statement = []
-        if section == "COMPONENTS":
-            match = re.fullmatch(r"-\s+(\S+)\s+(\S+)(\s+\+.*)?", text, re.S)
-            if not match:
-                unparsed(statement_line, text)
-            name = plain(match[1])
-            if name in design.components:
-                fail(f"{path} line {statement_line}: component {name} appears twice")
-            design.components[name] = match[2]
-        elif section == "PINS":
-            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", text)
-            if not match:
-                unparsed(statement_line, text)
-            if not re.search(r"\+\s+SPECIAL\b", text):
-                direction = re.search(r"\+\s+DIRECTION\s+(\w+)", text)
-                if not direction:
-                    unparsed(statement_line, text)
-                design.pins[plain(match[1])] = (plain(match[2]), direction[1])
-
-    if section is not None:
-        fail(f"{path}: the file ends inside {section}")
-    if not ended:
-        fail(f"{path}: no END DESIGN")
-    for name in ("COMPONENTS", "PINS", "NETS"):
-        if name not in declared:
-            fail(f"{path}: no {name} section")
-    found = {"COMPONENTS": len(design.components), "NETS": len(design.nets)}
-    for name, count in found.items():
-        if count != declared[name]:
-            fail(f"{path}: {count} {name.lower()} read, the header says {declared[name]}")
-    return design
 
 
 # ---------------------------------------------------------------------
@@ -967,7 +769,7 @@ class Breakdown:
         rates = read_activity(folder)
         port_loads = read_port_loads(folder)
         self.wire_caps = read_spef(folder)
-        self.design = read_def(folder)
+        self.design = read_def(os.path.join(folder, "layout", "final.def"), fail, routed=True)
         self.netlist = Netlist(self.design, macros)
 
         missing = set(self.design.components) ^ set(self.powers)

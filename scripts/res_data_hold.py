@@ -8,7 +8,11 @@ Reads sign-off's timing tables of the slice (timing/func/FF/sta.tsv) and
 fails if any hold end whose worst path starts at a res_data port has
 less slack than FLOOR_PS, or if no such end is found."""
 
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_tables import slack_rows
 
 
 def fail(text):
@@ -26,23 +30,10 @@ def main():
 
     ends = []
     for path in sys.argv[2:]:
-        try:
-            lines = open(path).read().splitlines()
-        except OSError as error:
-            fail(f"cannot read {path}: {error.strerror}")
         found = 0
-        for number, line in enumerate(lines, 1):
-            fields = line.split("\t")
-            if fields[:3] != ["slack", "min", "hold"]:
-                continue
-            if len(fields) != 7:
-                fail(f"{path} line {number}: unparsed hold row")
-            try:
-                slack = float(fields[4]) * 1000.0
-            except ValueError:
-                fail(f"{path} line {number}: unparsed slack '{fields[4]}'")
-            if fields[6].startswith("res_data["):
-                ends.append((slack, fields[5], fields[6], path))
+        for slack, end, start in slack_rows(path, "hold", fail):
+            if start.startswith("res_data["):
+                ends.append((slack, end, start, path))
                 found += 1
         if not found:
             fail(f"{path} has no hold end reached from res_data")

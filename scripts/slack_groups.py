@@ -9,8 +9,12 @@ prints the worst setup slack of each path group, each end counted in the
 group of its worst path. It fails on a missing file, an unparsed row or
 a table without setup rows."""
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from signoff_tables import slack_rows
 
 NORTH = re.compile(r"^(rd_addr|byp_sel|chk_en|wr_addr|wr_en|par_inj)\[")
 GROUPS = ["res_data to registers", "north ports to registers", "registers to registers",
@@ -41,22 +45,9 @@ def main():
         fail(__doc__.splitlines()[0])
     print(f"{'table':64s} " + "  ".join(f"{name:>24s}" for name in GROUPS))
     for path in sys.argv[1:]:
-        try:
-            lines = open(path).read().splitlines()
-        except OSError as error:
-            fail(f"cannot read {path}: {error.strerror}")
         worst = {}
-        for number, line in enumerate(lines, 1):
-            fields = line.split("\t")
-            if fields[:2] != ["slack", "max"]:
-                continue
-            if len(fields) != 7:
-                fail(f"{path} line {number}: unparsed setup row")
-            try:
-                slack = float(fields[4]) * 1000.0
-            except ValueError:
-                fail(f"{path} line {number}: unparsed slack '{fields[4]}'")
-            name = group_of(fields[5], fields[6])
+        for slack, end, start in slack_rows(path, "setup", fail):
+            name = group_of(end, start)
             worst[name] = min(worst.get(name, slack), slack)
         if not worst:
             fail(f"{path} has no setup row")
