@@ -691,13 +691,14 @@ skew of the clock pins   not checked  The skew between ``clk`` and ``axi_clk``  
                                       and capture is timed by the flow alone.
 DRC                      partial      The deck ran on 177 of the 882 windows of   top sign-off,
                                       the top and on 36 of the 90 windows of the  slice sign-off, at
-                                      slice, in each run. The 315,350 markers of  both grades
-                                      the top, in 16 rules, and the 15,115 of
+                                      slice, in each run. The 314,993 markers of  both grades
+                                      the top, in 16 rules, and the 14,853 of
                                       the slice, in 10 rules, lie in rules that
                                       stock blocks break too, and are not
                                       judged. A second draw (``--seed 2``)
-                                      passed at both levels of release 1.1
-                                      (Sign-off runs, section 4).
+                                      passed at both levels of releases 1.1
+                                      and 1.4 (Sign-off runs, sections 4
+                                      and 13).
 LVS                      partial      Sign-off's ``lvs`` check traces the GDS's   top sign-off,
                                       metal and vias to the cells' pins and       slice sign-off, at
                                       extracts no device. At the top the slices   both grades

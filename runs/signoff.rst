@@ -773,6 +773,14 @@ build/recovered/tree. All passed. The CI sequence on a fresh clone of
 commit bdee625, with an empty home folder, passed 25 of 25 steps in
 1,057 s.
 
+After the run, a second draw of the deck's windows (``--seed 2``) passed
+on the recovered slice (``make drc-seed-irf_slice_recovered``, 36 of 90
+windows, 15,802 markers in 10 rules that are not judged, 436 s) and on
+the top with the recovered slices (``make drc-seed-irf_top_recovered``,
+177 of 882 windows, 311,795 markers in 16 unjudged rules, 2,139 s), 7
+jobs each. The 40-start probe passed on the recovered slice's benches
+(Slice power recovery runs, section 7).
+
 No release run of release 1.4 (a fresh clone beside the locked files,
 from an empty build folder, alone on the machine, ``--release``) has been
 made, so release 1.4 is not yet released.

@@ -238,6 +238,10 @@ lies on an end of the top.
   layout 1 have a sign-off power figure.
 - Layout 1 had a sign-off power run before its flat timing. It was not
   taken further: its latency check failed, and it missed 900 MHz.
+- The 40-start probe of release 1.3 (``scripts/gatesim_starts.py``) ran
+  on the benches that the recovered slice's sign-off runs compiled, both
+  netlists and grades: 0 of 40 failing starts, 1,440 runs in 1,680 s
+  (runs/gatesim_starts_recovered.txt). It was not run on the top's.
 - The clock skew of the recovered slice is 24.3 ps at SS, against 11.1
   ps in 1.1, and the port skew 9.2 ps, against 5.0. Both pass sign-off's
   clock check, and the flat window has 23.9 ps to spare.
