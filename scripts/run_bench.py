@@ -2,11 +2,11 @@
 # ---------------------------------------------------------------------
 # run_bench.py: every bench run at one entry count
 # ---------------------------------------------------------------------
-"""Usage: run_bench.py ENTRIES OUT_DIR
+"""Usage: run_bench.py ENTRIES OUT_DIR [DESIGN.json]
 
-Runs each plusargs entry of design.json's bench on the RTL, with the
-package's entry count set to ENTRIES, and writes one log a run to
-OUT_DIR. The simulator command and its options are taken from SIM and
+Runs each plusargs entry of the design file's bench (design.json unless
+given) on its RTL, with the package's entry count set to ENTRIES, and
+writes one log a run to OUT_DIR. The simulator command and its options are taken from SIM and
 SIM_*_OPTION in the environment, as make sets them.
 """
 
@@ -65,13 +65,14 @@ def judge(log_text, returncode, entries, workload):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         fail(__doc__.splitlines()[0])
     entries, out_dir = sys.argv[1], sys.argv[2]
+    design_path = sys.argv[3] if len(sys.argv) == 4 else DESIGN
     if not entries.isdigit():
         fail(f"entry count {entries} is not a number")
 
-    with open(DESIGN) as handle:
+    with open(design_path) as handle:
         design = json.load(handle)
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
@@ -80,7 +81,7 @@ def main():
         if not os.path.isfile(path):
             fail(f"missing source {path}")
     if WORKLOAD not in [entry.split()[0] for entry in bench["plusargs"]]:
-        fail(f"no {WORKLOAD} run in {DESIGN}")
+        fail(f"no {WORKLOAD} run in {design_path}")
 
     # The sources carry no timescale, so a first file sets the bench's own.
     os.makedirs(out_dir, exist_ok=True)
@@ -116,6 +117,9 @@ def main():
         fault = judge(text, returncode, entries, plusargs.split()[0] == WORKLOAD)
         figure = re.search(r"^FIGURE groups_per_cycle (\S+)", text, re.M)
         detail = f"groups_per_cycle {figure.group(1)}" if figure else ""
+        toggles = re.search(r"^workload: (\S+)% of result bits and (\S+)% of operand bits toggle", text, re.M)
+        if toggles:
+            detail += f", toggles {toggles.group(1)}% of result and {toggles.group(2)}% of operand bits"
         if fault:
             failed += 1
             print(f"  FAIL  entries {entries:>3}  {name:<18} {seconds:6.1f} s  {fault} ({log})")
