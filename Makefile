@@ -218,6 +218,8 @@ clean: clean-slice clean-top
 
 include tests/tests.mk
 include tests/sim.mk
+include tests/axi_ready.mk
 include flow/eco.mk
 include flow/recovered.mk
+include flow/axi.mk
 include flow/handoff.mk

@@ -7,7 +7,7 @@
 include = ["signoff/irf_slice.limits.toml", "signoff/irf_slice.common.toml",
            "signoff/irf_slice.grade_800.toml", "signoff/irf_slice_recovered.frozen.toml"]
 
-design = "eco/irf_slice.json"
+design = "eco/axi_slice.json"
 
 [files]
 synth = "build/irf_slice_eco/1_synth.v"

@@ -12,8 +12,8 @@ SIGNOFF = signoff
 TEST_STEPS = signoff-lock signoff-slice signoff-top signoff-slice-900 signoff-top-900 eco-src-selftest \
              signoff-top-eco signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer \
              signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900 \
-             test-entries ci-flow lec-slice-recovered early-slice early-top early-slice-900 early-top-900 \
-             floorplan-slice floorplan-selftest
+             signoff-top-axi signoff-top-axi-900 axi-ready test-entries ci-flow lec-slice-recovered early-slice \
+             early-top early-slice-900 early-top-900 floorplan-slice floorplan-selftest
 
 .PHONY: test $(TEST_STEPS)
 
@@ -97,16 +97,29 @@ signoff-slice-eco-900: eco-src
 	  --out build/signoff/ci-irf_slice_eco_900,build/signoff/ci-irf_slice_eco_900.log)
 
 # ----------------------------------------------------------------------
-# Release 1.4 without layout
+# Releases 1.4 and 1.5 without layout
 # ----------------------------------------------------------------------
 
-# The recovered slice and the top on it read the same patched copy as
-# the slice and top of release 1.3, whose runs above take its bench, so
-# only their lock and design groups run here.
-signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900: eco-src
+# The top of release 1.4 reads the patched copy of release 1.3, whose
+# runs above take its bench, and the recovered slice reads the second
+# copy, whose bench runs with the top after the AXI ready ECO below. Only
+# their lock and design groups run here.
+signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900: eco-src axi-src
 	@mkdir -p build/signoff
 	$(call signoff_partial,signoff/$(subst -,_,$(subst signoff-,irf_,$@)).toml -j $(call ci_jobs,$@) \
 	  --only $(SIGNOFF_GROUPS_900) --out build/signoff/ci-$@,build/signoff/ci-$@.log)
+
+# The top after the AXI ready ECO, on the second patched copy: its bench
+# at 800 MHz, and the lock and design of both grades
+signoff-top-axi: axi-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_axi.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_ECO) \
+	  --out build/signoff/ci-irf_top_axi,build/signoff/ci-irf_top_axi.log)
+
+signoff-top-axi-900: axi-src
+	@mkdir -p build/signoff
+	$(call signoff_partial,signoff/irf_top_axi_900.toml -j $(call ci_jobs,$@) --only $(SIGNOFF_GROUPS_900) \
+	  --out build/signoff/ci-irf_top_axi_900,build/signoff/ci-irf_top_axi_900.log)
 
 # ----------------------------------------------------------------------
 # Bench at each entry count
@@ -114,10 +127,13 @@ signoff-slice-recovered signoff-slice-recovered-900 signoff-top-recovered signof
 
 TEST_ENTRIES = 48 64 80
 
-# Every count is run, so that one failure does not hide another.
-test-entries:
+# Every count is run, on the 1.1 sources and on the second patched copy,
+# whose workload is the power virus, so that one failure does not hide
+# another.
+test-entries: axi-src
 	@status=0; for entries in $(TEST_ENTRIES); do \
 	  $(PYTHON) scripts/run_bench.py $$entries build/bench/entries$$entries || status=1; \
+	  $(PYTHON) scripts/run_bench.py $$entries build/bench/axi_entries$$entries eco/axi_design.json || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------
@@ -180,7 +196,8 @@ CI_BUILT = -o build/irf_slice/1_synth.v -o $(CI_SLICE).odb -o build/irf_top/1_sy
 CI_LANE_TOP   = signoff-top
 CI_LANE_RTL   = signoff-lock signoff-slice signoff-slice-900 signoff-top-900 eco-src-selftest signoff-top-eco \
                 signoff-top-eco-900 signoff-slice-eco signoff-slice-eco-900 eco-one-writer signoff-slice-recovered \
-                signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900 test-entries
+                signoff-slice-recovered-900 signoff-top-recovered signoff-top-recovered-900 signoff-top-axi \
+                signoff-top-axi-900 axi-ready test-entries
 CI_LANE_FLOW  = ci-flow ci-top-synth lec-slice-recovered floorplan-slice floorplan-selftest \
                 early-slice+early-slice-900+early-top+early-top-900
 

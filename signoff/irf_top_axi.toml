@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# irf_top_axi.toml: sign-off of the top after the AXI ECO, 800 MHz
+# ----------------------------------------------------------------------
+
+# The AXI ready ECO on the routed top of release 1.4, with the recovered
+# slice, against the same locked limits. The design reads the second
+# patched copy, which make axi-src writes.
+include = ["signoff/irf_top.limits.toml", "flow/irf_top/bumps.toml", "signoff/irf_top.common.toml",
+           "signoff/irf_top.grade_800.toml", "signoff/irf_top_axi.frozen.toml",
+           "signoff/irf_top_axi.goals.toml"]
+
+design = "eco/axi_design.json"
+
+[files]
+synth = "build/irf_top_axi/1_synth.v"
+def   = "build/irf_top_axi/final.def"
+gds   = "build/irf_top_axi/final.gds"
+
+# ----------------------------------------------------------------------
+# Hardened slice
+# ----------------------------------------------------------------------
+
+# The recovered slice's 800 MHz run is named for the levels check.
+[[macro]]
+name = "irf_slice"
+lef  = "build/irf_slice_recovered/views/irf_slice.lef"
+gds  = "build/irf_slice_recovered/final.gds"
+lib  = { slow = "build/irf_slice_recovered/views/irf_slice_SS.lib", typical = "build/irf_slice_recovered/views/irf_slice_TT.lib", fast = "build/irf_slice_recovered/views/irf_slice_FF.lib" }
+report = "build/signoff/irf_slice_recovered/report.json"
