@@ -98,7 +98,8 @@ define layout_stage
 build/$(1)/$(3).hash: build/$(1)/$(2) FORCE | kit
 	@$$(call stamp,flow/$(1)/$(3).tcl $$(wildcard flow/common/*.tcl) $$(wildcard constraints/$(1)_*.sdc) \
 	  build/$(1)/$(2) $$(wildcard build/$(1)/1_synth.sdc) $$(if $$(filter irf_top,$(1)),$$(wildcard $(SLICE_VIEWS)/*)) \
-	  $$(if $$(filter 12_eco,$(3)),scripts/flat_timing.tcl),$$(PNR) $$(NUM_THREADS) $$(GRADE_ENV))
+	  $$(if $$(filter 12_eco,$(3)),scripts/flat_timing.tcl) $$(if $$(filter irf_top/4_pdn,$(1)/$(3)),flow/irf_top/bumps.tcl \
+	  flow/irf_top/bumps.toml),$$(PNR) $$(NUM_THREADS) $$(GRADE_ENV))
 
 build/$(1)/$(3).odb: build/$(1)/$(3).hash
 	@mkdir -p build/$(1)/reports build/$(1)/logs

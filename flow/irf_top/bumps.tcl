@@ -2,8 +2,9 @@
 # bumps.tcl: VDD and VSS bump feed points on the M9 mesh
 # ----------------------------------------------------------------------
 
-# Bumps of each rail stand 50 um apart, VSS offset from VDD by half that
-# in both directions, over the whole die, with each 16 um pad inside it.
+# Each rail has its own lattice of 50 um pitch, and the VSS lattice is
+# offset from the VDD lattice by half the pitch in both directions, over
+# the whole die, with each 16 um pad inside it.
 # A pad feeds every M9 strap of its net that it covers, at three points
 # along the strap, because M9 is thin enough that one point a bump
 # overstates the drop.
@@ -18,7 +19,9 @@ proc bump_sites {} {
   set height [ord::dbu_to_microns [$die dy]]
   set step [expr {$bump_pitch / 2.0}]
 
-  # Both rails share one lattice of half the pitch, centred on the die.
+  # Sites of half the pitch, centred on the die. VDD takes those of even
+  # column and row, VSS those of odd column and row, and the rest stay
+  # empty.
   set columns [expr {int(floor(($width - $bump_pad) / $step)) + 1}]
   set rows    [expr {int(floor(($height - $bump_pad) / $step)) + 1}]
   set x0 [expr {($width - ($columns - 1) * $step) / 2.0}]
@@ -27,7 +30,10 @@ proc bump_sites {} {
   set sites {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      if {$row % 2 != $column % 2} {
+        continue
+      }
+      set net [expr {$row % 2 ? "VSS" : "VDD"}]
       lappend sites [list $net [expr {$x0 + $column * $step}] [expr {$y0 + $row * $step}]]
     }
   }
