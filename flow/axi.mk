@@ -43,7 +43,8 @@ synth-axi: $(AXI_TOP)/1_synth.v
 # with the recovered slice's views. The change list compares the
 # patched synthesis with that of release 1.2, which the start carries.
 AXI_STAGE = $(AXI_TOP)/11_patch
-AXI_STAGE_ENV = ECO_BASE=$(RECOVERED_TOP) ECO_BUILD=$(AXI_TOP) ECO_VIEWS=$(RECOVERED)/views
+AXI_STAGE_ENV = ECO_BASE=$(RECOVERED_TOP) ECO_BUILD=$(AXI_TOP) ECO_VIEWS=$(RECOVERED)/views ECO_PREFIX=axi_ \
+  ECO_PATTERNS=1048576 ECO_HOLD_MARGIN=25
 
 $(AXI_STAGE).hash $(AXI_STAGE).odb: private NUM_THREADS = 8
 

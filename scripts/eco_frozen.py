@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------
-# eco_frozen.py: frozen table of the error log ECO
+# eco_frozen.py: frozen table of an ECO on the routed top
 # ---------------------------------------------------------------------
-"""Usage: eco_frozen.py SWEPT.txt CONES.txt OUT.toml
+"""Usage: eco_frozen.py SWEPT.txt CONES.txt OUT.toml [HEADER.toml]
 
 Writes the [frozen] table of the ECO's sign-off from the ECO stage's
 reports: the start cells that its sweep removed (SWEPT.txt, one Tcl list
 of name and master a line) and the new registers that join the clock
 tree (the clock lines of CONES.txt). Names are written as sign-off
-prints them, without the database's escapes.
+prints them, without the database's escapes. HEADER.toml gives the
+table's head, start and reason; without it, those of the error log ECO
+of release 1.2 are written.
 """
 
 import re
@@ -52,9 +54,10 @@ def plain(name):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         fail(__doc__.splitlines()[0])
-    swept_path, cones_path, out_path = sys.argv[1:]
+    swept_path, cones_path, out_path = sys.argv[1:4]
+    header = "\n".join(read(sys.argv[4])) + "\n" if len(sys.argv) == 5 else HEADER
 
     swept = []
     for number, line in enumerate(read(swept_path), 1):
@@ -67,14 +70,14 @@ def main():
     for number, line in enumerate(read(cones_path), 1):
         if line.startswith("clock "):
             fields = line.split()
-            if len(fields) != 3:
+            if len(fields) != 3 and not (len(fields) == 4 and fields[2] == "port"):
                 fail(f"{cones_path} line {number}: unparsed clock line")
             added.append(fields[1])
     if not swept or not added:
         fail("no swept cell or no new register in the reports")
 
     with open(out_path, "w") as out:
-        out.write(HEADER)
+        out.write(header)
         out.write("except = [\n")
         out.write("  # removed by the sweep\n")
         for name in sorted(swept, key=str.lower):

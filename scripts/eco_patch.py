@@ -3,6 +3,7 @@
 # eco_patch.py: changed register cones between two netlists
 # ---------------------------------------------------------------------
 """Usage: eco_patch.py --base BASE.v --patched PATCHED.v --lef LEF... --lib LIB... --out PATCH.txt
+                    [--patterns N]
 
 Compares the synthesized netlist of the frozen RTL (BASE) with that of
 the patched RTL (PATCHED), end by end. An end is a register or clock
@@ -22,7 +23,10 @@ Lines of PATCH.txt:
   leaf NET port PORT         a net taken from an input port (its buffer)
   leaf NET macro INST PIN    a net taken from a macro output
   end INST PIN NET           an existing register input that takes NET
+  end port PORT NET          an output port that takes NET (its buffer)
   clock NAME GATE            a new register clocked under clock gate GATE
+  clock NAME port PORT       a new register clocked straight from PORT
+  domain NAME PORT           the clock port of a new register, for its chain
 """
 
 import argparse
@@ -68,6 +72,17 @@ def read_lef(paths):
 PATTERNS = 1 << 14
 MASK = (1 << PATTERNS) - 1
 FUNCTIONS = {}
+
+
+# An end that differs only when several rare conditions meet, such as a
+# write to one register word with held data, needs far more patterns
+# than the default.
+def set_patterns(count):
+    global PATTERNS, MASK
+    if count < 1:
+        fail(f"pattern count {count} is not positive")
+    PATTERNS = count
+    MASK = (1 << PATTERNS) - 1
 
 
 def compile_function(text):
@@ -225,7 +240,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--patterns", type=int, default=PATTERNS)
     args = parser.parse_args()
+    set_patterns(args.patterns)
 
     directions = read_lef(args.lef)
     read_liberty(args.lib)
@@ -269,8 +286,8 @@ def main():
                 fail(f"the clock of {name} changed, which the layout stage does not copy")
             continue
         if differs(name, pin, net):
-            if name == "port" or patched.is_macro(name) or GATE.match(patched.master(name)):
-                fail(f"end {name}/{pin} changed; only register data inputs may change")
+            if name != "port" and (patched.is_macro(name) or GATE.match(patched.master(name))):
+                fail(f"end {name}/{pin} changed; only register data inputs and output ports may change")
             changed.append((name, pin, net))
 
     for name in new_registers:
@@ -310,14 +327,23 @@ def main():
     for name, pin, net in changed:
         walk(net)
     clocks = {}
+    domains = {}
     for name in new_registers:
         connections = patched.cells[name][1]
         walk(connections["D"])
         clock = connections["CLK"]
+        if clock in patched.inputs:
+            clocks[name] = f"port {clock}"
+            domains[name] = clock
+            continue
         driver, _ = patched.driver.get(clock, (None, None))
         if driver is None or not GATE.match(patched.master(driver)):
-            fail(f"new register {name} is not clocked straight from a clock gate")
+            fail(f"new register {name} is not clocked straight from a clock gate or a clock port")
+        root = patched.cells[driver][1].get("CLK")
+        if root not in patched.inputs:
+            fail(f"clock gate {driver} of new register {name} is not fed straight from a clock port")
         clocks[name] = driver
+        domains[name] = root
 
     # nets that a copied cell drives, or a new register's output, are new
     own_nets = set()
@@ -347,6 +373,8 @@ def main():
             out.write(f"end {name} {pin} {net}\n")
         for name in new_registers:
             out.write(f"clock {name} {clocks[name]}\n")
+        for name in new_registers:
+            out.write(f"domain {name} {domains[name]}\n")
 
     print(f"eco patch: {len(changed)} changed ends, {len(new_registers)} new registers, "
           f"{len(copied)} copied gates, {len(leaves)} leaf nets, written to {args.out}")

@@ -1,10 +1,17 @@
 # ----------------------------------------------------------------------
-# 11_patch.tcl: error log ECO on the routed top
+# 11_patch.tcl: RTL ECO on the routed top
 # ----------------------------------------------------------------------
 
-set base build/irf_top
-set build build/irf_top_eco
-set views build/irf_slice/views
+# The error log ECO of release 1.2 runs with the defaults. A later ECO
+# names its own start, folder and slice views.
+proc eco_setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set base     [eco_setting ECO_BASE build/irf_top]
+set build    [eco_setting ECO_BUILD build/irf_top_eco]
+set views    [eco_setting ECO_VIEWS build/irf_slice/views]
+set prefix   [eco_setting ECO_PREFIX eco_]
+set patterns [eco_setting ECO_PATTERNS 16384]
 set reports $build/reports
 file mkdir $reports
 set_thread_count [expr {[info exists env(NUM_THREADS)] ? $env(NUM_THREADS) : 4}]
@@ -16,10 +23,14 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# start cells, which must keep their places
+# start cells, which must keep their places, and start nets
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
 }
 
 # ----------------------------------------------------------------------
@@ -48,13 +59,15 @@ read_sdc $build/1_synth.sdc
 set patch_file $reports/11_patch_cones.txt
 set python [platform_setting PYTHON python3]
 exec $python scripts/eco_patch.py --base $base/1_synth.v --patched $build/1_synth.v \
-  --lef {*}$cell_lefs $views/irf_slice.lef --lib {*}$corner_libs --out $patch_file >@ stdout 2>@ stderr
+  --lef {*}$cell_lefs $views/irf_slice.lef --lib {*}$corner_libs --out $patch_file \
+  --patterns $patterns >@ stdout 2>@ stderr
 
 set cells   {}
 set pins    {}
 set leaves  {}
 set ends    {}
 set clocks  {}
+set domains {}
 foreach line [split [string trim [exec cat $patch_file]] "\n"] {
   if {[string match "#*" $line]} {
     continue
@@ -64,7 +77,8 @@ foreach line [split [string trim [exec cat $patch_file]] "\n"] {
     pin     { lappend pins [lrange $line 1 3] }
     leaf    { dict set leaves [lindex $line 1] [lrange $line 2 end] }
     end     { lappend ends [lrange $line 1 3] }
-    clock   { dict set clocks [lindex $line 1] [lindex $line 2] }
+    clock   { dict set clocks [lindex $line 1] [lrange $line 2 end] }
+    domain  { dict set domains [lindex $line 1] [lindex $line 2] }
     default { utl::error FLW 1301 "unparsed line in $patch_file: $line" }
   }
 }
@@ -83,6 +97,28 @@ proc find_inst {name} {
     utl::error FLW 1303 "no instance $name in the routed top"
   }
   return $inst
+}
+
+# A changed end is a register input, or an output port, which takes the
+# input of its buffer.
+proc end_iterm {name pin} {
+  if {$name ne "port"} {
+    return [[find_inst $name] findITerm $pin]
+  }
+  set bterm [[ord::get_db_block] findBTerm $pin]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 1317 "output port $pin has no net"
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^BUFx[0-9]+} [[$driver getMaster] getName]]} {
+    utl::error FLW 1318 "output port $pin has no buffer"
+  }
+  return [$driver findITerm A]
 }
 
 proc centre {inst} {
@@ -160,8 +196,9 @@ dict for {net leaf} $leaves {
 remove_fillers
 global_route -start_incremental
 
-# Copied gates take an eco_ prefix, since the netlist's generated names
-# are used in the database too. New registers keep the RTL's names and
+# Copied gates take the ECO's prefix, since the netlist's generated names
+# are used in the database too, by the cells of the base and of each
+# earlier ECO. New registers keep the RTL's names and
 # become scan flops of the same drive and threshold.
 set new_insts {}
 set new_flops {}
@@ -174,7 +211,7 @@ foreach entry $cells {
     set master_name SDFHx${drive}_$suffix
     set inst_name [db_name $name]
   } else {
-    set inst_name eco_$name
+    set inst_name $prefix$name
   }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
@@ -206,7 +243,7 @@ foreach entry $pins {
     continue
   }
   if {![dict exists $new_nets $net]} {
-    dict set new_nets $net [odb::dbNet_create $block eco_$net]
+    dict set new_nets $net [odb::dbNet_create $block $prefix$net]
   }
   $iterm connect [dict get $new_nets $net]
 }
@@ -227,7 +264,7 @@ proc mean_point {points} {
 set anchors {}
 foreach entry $ends {
   lassign $entry name pin net
-  dict lappend anchors $net [centre [find_inst $name]]
+  dict lappend anchors $net [centre [[end_iterm $name $pin] getInst]]
 }
 dict for {net choices} $sources {
   set driver [driver_of [lindex $choices 0]]
@@ -251,7 +288,7 @@ dict for {name inst} $new_insts {
     }
   }
   if {![llength $points]} {
-    set points [list [centre [find_inst [lindex $ends 0 0]]]]
+    set points [list [centre [[end_iterm {*}[lrange [lindex $ends 0] 0 1]] getInst]]]
   }
   dict set places $name [mean_point $points]
 }
@@ -323,7 +360,7 @@ dict for {net names} $leaf_loads {
 set old_nets {}
 foreach entry $ends {
   lassign $entry name pin net
-  set iterm [[find_inst $name] findITerm $pin]
+  set iterm [end_iterm $name $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend old_nets $old
@@ -420,9 +457,11 @@ place_new_cells
 # Clock and scan of the new flops
 # ----------------------------------------------------------------------
 
-# Each new flop hangs on the leaf net of its gate's tree nearest to it.
-proc gate_leaves {gate} {
-  set nets [list [[$gate findITerm GCLK] getNet]]
+# Each new flop hangs on the leaf net of its clock's tree nearest to it,
+# under its clock gate or straight from its clock port. The walk passes
+# the delay cells that set the latency at the axi_clk root.
+proc clock_leaves {root} {
+  set nets [list $root]
   set leaves {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
     set net [lindex $nets $index]
@@ -434,7 +473,7 @@ proc gate_leaves {gate} {
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] || [$master isBlock]} {
         incr sinks
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -447,10 +486,15 @@ proc gate_leaves {gate} {
 
 set clock_nets {}
 dict for {name inst} $new_flops {
-  set gate [find_inst [dict get $clocks $name]]
+  set clock [dict get $clocks $name]
+  if {[lindex $clock 0] eq "port"} {
+    set root [[$block findBTerm [lindex $clock 1]] getNet]
+  } else {
+    set root [[[find_inst [lindex $clock 0]] findITerm GCLK] getNet]
+  }
   lassign [centre $inst] x y
   set best ""
-  foreach net [gate_leaves $gate] {
+  foreach net [clock_leaves $root] {
     lassign [centre [[driver_of $net] getInst]] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -459,14 +503,15 @@ dict for {name inst} $new_flops {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 1312 "clock gate [dict get $clocks $name] has no leaf net"
+    utl::error FLW 1312 "clock [dict get $clocks $name] of $name has no leaf net"
   }
   [$inst findITerm CLK] connect $best
   lappend clock_nets $best
 }
 
-# The top's clk chains from the release report. Each new flop follows
-# the chain flop nearest to it, and takes that flop's scan enable net.
+# The top's chains from the release report. Each new flop follows the
+# flop nearest to it on a chain of its own clock, and takes that flop's
+# scan enable net.
 set chain_report $base/reports/scan_chains.txt
 set chains {}
 set chain_clock {}
@@ -483,15 +528,12 @@ foreach line [split [string trim [exec cat $chain_report]] "\n"] {
 
 set candidates {}
 dict for {chain members} $chains {
-  if {[dict get $chain_clock $chain] ne "clk"} {
-    continue
-  }
   foreach name $members {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       utl::error FLW 1314 "chain flop $name is not in the routed top"
     }
-    lappend candidates [list $chain $name {*}[centre $inst]]
+    lappend candidates [list $chain $name {*}[centre $inst] [dict get $chain_clock $chain]]
   }
 }
 
@@ -506,12 +548,18 @@ foreach name [lsort -dictionary [dict keys $new_flops]] {
   lassign [centre $inst] x y
   set best ""
   foreach candidate $candidates {
-    lassign $candidate chain member cx cy
+    lassign $candidate chain member cx cy domain
+    if {$domain ne [dict get $domains $name]} {
+      continue
+    }
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $candidate
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1319 "no chain of clock [dict get $domains $name] for $name"
   }
   lassign $best chain member
   set members [dict get $chains $chain]
@@ -533,7 +581,7 @@ foreach name [lsort -dictionary [dict keys $new_flops]] {
   lappend scan_nets $link $qn
 
   dict set chains $chain [linsert $members [expr {$position + 1}] [$inst getName]]
-  lappend candidates [list $chain [$inst getName] $x $y]
+  lappend candidates [list $chain [$inst getName] $x $y [dict get $chain_clock $chain]]
   dict lappend inserted $chain [$inst getName]
 }
 
@@ -552,9 +600,10 @@ close $out
 # Setup of the new cones
 # ----------------------------------------------------------------------
 
-# The widened count adder misses setup at SS at 1,111 ps as synthesis
-# sized it. Repair may size and buffer the new cells only: every start
-# cell is held, so that none changes or moves.
+# A new cone can miss setup at SS at 1,111 ps as synthesis sized it, as
+# the widened count adder of release 1.2 does. Repair may size and
+# buffer the new cells only: every start cell is held, so that none
+# changes or moves.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -563,12 +612,34 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 15 -skip_pin_swap
+
+# New registers that take an input port straight through a mux, as the
+# held AXI address and data do, miss hold at FF by about 28 ps, more than
+# one delay cell of the top's hold step gives. Such an ECO sets a hold
+# margin, and repair adds delay on new nets alone: every start net is
+# held too, so that the top's own ends keep their hold step's cells.
+set hold_margin [eco_setting ECO_HOLD_MARGIN ""]
+if {$hold_margin ne ""} {
+  foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 place_new_cells
 estimate_parasitics -placement
 report_worst_slack -max
+if {$hold_margin ne ""} {
+  report_worst_slack -min
+}
 
 # ----------------------------------------------------------------------
 # Fill and supplies
@@ -613,7 +684,7 @@ foreach net [concat $scan_nets $clock_nets] {
   }
 }
 foreach entry $ends {
-  set net [[[find_inst [lindex $entry 0]] findITerm [lindex $entry 1]] getNet]
+  set net [[end_iterm {*}[lrange $entry 0 1]] getNet]
   dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
@@ -689,5 +760,5 @@ close $out
 puts [exec cat $reports/11_patch.rpt]
 
 if {$faults} {
-  utl::error FLW 1316 "$faults faults in the checks of the error log ECO"
+  utl::error FLW 1316 "$faults faults in the checks of the ECO"
 }
