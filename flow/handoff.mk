@@ -167,10 +167,9 @@ views-top: $(TOP_SLOW_VIEW)
 # the top's set holds the flat timing reports too. ASAP7 has one set of
 # extraction rules, so one SPEF serves every corner. Sign-off, flat timing
 # and the IR maps are not run from here. make signoff leaves them, and the
-# set fails without them. The set of release 1.4 holds the recovered
-# slice, and the top on it after the slice ECO stage, under the names
-# irf_slice and irf_top, with their checks from the recovered slice's run
-# folder.
+# set fails without them. The set of release 1.5 holds the recovered
+# slice, and the top on it after the AXI ready ECO, under the names
+# irf_slice and irf_top, with their checks from the ECO's run folder.
 HANDOFF         = build/handoff
 HANDOFF_WORK    = build/handoff_sdc
 HANDOFF_MODES   = func shift
@@ -187,20 +186,20 @@ handoff_env_900 = env CLK_PERIOD_PS=1111
 
 # build folder of each level, and what its SDC step reads
 handoff_build_irf_slice = $(RECOVERED)
-handoff_build_irf_top   = $(RECOVERED_TOP)
+handoff_build_irf_top   = $(AXI_TOP)
 handoff_db_irf_slice    = $(RECOVERED)/11_finish.odb
-handoff_db_irf_top      = $(RECOVERED_TOP)/12_eco.odb $(RECOVERED_SLOW_VIEW)
+handoff_db_irf_top      = $(AXI_TOP)/12_eco.odb $(RECOVERED_SLOW_VIEW)
 
-# sign-off runs of each level and grade: the slice with the checks of
-# release 1.3 and the top after the ECO
+# sign-off runs of each level and grade: the recovered slice and the top
+# after the ECO
 handoff_signoff_irf_slice_800 = $(SIGNOFF_RECOVERED_OUT)
 handoff_signoff_irf_slice_900 = $(SIGNOFF_RECOVERED_900_OUT)
-handoff_signoff_irf_top_800   = $(SIGNOFF_TOP_RECOVERED_OUT)
-handoff_signoff_irf_top_900   = $(SIGNOFF_TOP_RECOVERED_900_OUT)
+handoff_signoff_irf_top_800   = $(SIGNOFF_AXI_OUT)
+handoff_signoff_irf_top_900   = $(SIGNOFF_AXI_900_OUT)
 
 # IR maps of both levels and the top's flat timing, from the ECO's folder
-HANDOFF_IR_MAPS  = $(RECOVERED_TREE)/$(IR_MAPS)
-HANDOFF_FLAT_DIR = $(RECOVERED_TREE)/$(FLAT_DIR)
+HANDOFF_IR_MAPS  = $(AXI_TREE)/$(IR_MAPS)
+HANDOFF_FLAT_DIR = $(AXI_TREE)/$(FLAT_DIR)
 
 # ----------------------------------------------------------------------
 # Plain SDC and its check
@@ -287,7 +286,7 @@ define handoff_set
 	@echo "hand-off set: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF), listed in SHA256SUMS"
 endef
 
-handoff: $(RECOVERED)/final.gds $(RECOVERED_SLOW_VIEW) gds-top-recovered views-top-recovered handoff-sdc
+handoff: $(RECOVERED)/final.gds $(RECOVERED_SLOW_VIEW) gds-axi views-axi handoff-sdc
 	$(handoff_inputs)
 	$(handoff_set)
 
@@ -354,14 +353,14 @@ handoff-selftest: | kit
 # of releases 1.2 and 1.3 are applied to a copy of the sources, the
 # patched slice is shown to synthesize to the 1.1 slice netlist, and the
 # release 1.2 ECO is applied to the routed top. The recovered slice of
-# release 1.4 is built from the 1.1 slice's floorplan and grid, and timed
-# flat with the routed 1.3 top. It is signed off at both grades while the
-# top, its ECO and the slice ECO stage on the recovered views are built,
-# then the top on the recovered slice is signed off at both grades, since
-# its levels check names the slice's runs. Every check after the builds
-# runs, so that one failure does not hide another, and the target fails
-# if any of them fails. The own checks of the top and of the recovered
-# slice run in the recovered slice's folder.
+# release 1.4 is built from the 1.1 slice's floorplan and grid. It is
+# signed off at both grades while the top, its ECO, the flat timing of
+# the recovered slice with the routed 1.3 top, the slice ECO stage and
+# the AXI ready ECO of release 1.5 are built. Then the top after that ECO
+# is signed off at both grades, since its levels check names the slice's
+# runs. Every check after the builds runs, so that one failure does not
+# hide another, and the target fails if any of them fails. The own
+# checks of both levels run in the AXI ready ECO's folder.
 #
 # Side by side, make signoff holds at most the slice's two runs with the
 # top's build (32.2 GiB at their peak in the recording run of release
@@ -369,26 +368,30 @@ handoff-selftest: | kit
 # 18.4 GiB each, would not fit in the machine's 47 GiB beside either
 # pair (Memory of the sign-off runs). The release run runs alone on the
 # machine.
-SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco signoff-build-recovered flat-timing-candidate
-SIGNOFF_CHECKS = signoff-run-recovered-slices signoff-run-recovered-tops lec-slice-recovered-final eco-one-writer \
-                 lef-recovered port-latency-recovered res-data-hold $(addprefix recovered-,$(RECOVERED_CHECKS))
+SIGNOFF_BUILD  = signoff-build-slice signoff-build-slice-eco signoff-build-recovered
+SIGNOFF_CHECKS = signoff-run-recovered-slices signoff-run-axi-tops lec-slice-recovered-final eco-one-writer axi-ready \
+                 lef-recovered port-latency-recovered res-data-hold $(addprefix axi-,$(AXI_CHECKS))
 
 # Under make -n the loop still runs, with each step only printed.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-.PHONY: signoff signoff-build-top-eco $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-build-top-eco signoff-build-axi $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
 signoff-build-slice: views-slice gds-slice
 signoff-build-slice-eco: eco-slice eco-slice-netlist
 signoff-build-recovered: views-recovered gds-recovered
 signoff-build-top: gds-top
 signoff-build-eco: gds-eco views-eco
 signoff-build-top-recovered: gds-top-recovered views-top-recovered
+signoff-build-axi: gds-axi views-axi
 
-# The top, its ECO and the slice ECO stage, built one after the other
+# The top, its ECO of release 1.2, the recovered slice timed flat with
+# it, the slice ECO stage and the AXI ready ECO, one after the other
 signoff-build-top-eco:
 	$(MAKE) --no-print-directory signoff-build-top
 	$(MAKE) --no-print-directory signoff-build-eco
+	$(MAKE) --no-print-directory flat-timing-candidate
 	$(MAKE) --no-print-directory signoff-build-top-recovered
+	$(MAKE) --no-print-directory signoff-build-axi
 
 # A full run ends in SIGNOFF PASS, and any other verdict fails. The
 # default is a release run, whose figures must lie near the committed
@@ -415,17 +418,19 @@ $(eval $(call signoff_step,signoff-run-slice-eco,signoff/irf_slice_eco.toml,$(SI
 $(eval $(call signoff_step,signoff-run-slice-eco-900,signoff/irf_slice_eco_900.toml,$(SIGNOFF_SLICE_ECO_900_OUT),eco-slice))
 $(eval $(call signoff_step,signoff-run-eco,signoff/irf_top_eco.toml,$(SIGNOFF_ECO_OUT),eco-src))
 $(eval $(call signoff_step,signoff-run-eco-900,signoff/irf_top_eco_900.toml,$(SIGNOFF_ECO_900_OUT),eco-src))
-$(eval $(call signoff_step,signoff-run-recovered,signoff/irf_slice_recovered.toml,$(SIGNOFF_RECOVERED_OUT),eco-slice))
-$(eval $(call signoff_step,signoff-run-recovered-900,signoff/irf_slice_recovered_900.toml,$(SIGNOFF_RECOVERED_900_OUT),eco-slice))
+$(eval $(call signoff_step,signoff-run-recovered,signoff/irf_slice_recovered.toml,$(SIGNOFF_RECOVERED_OUT),eco-slice axi-src))
+$(eval $(call signoff_step,signoff-run-recovered-900,signoff/irf_slice_recovered_900.toml,$(SIGNOFF_RECOVERED_900_OUT),eco-slice axi-src))
 $(eval $(call signoff_step,signoff-run-top-recovered,signoff/irf_top_recovered.toml,$(SIGNOFF_TOP_RECOVERED_OUT),eco-src))
 $(eval $(call signoff_step,signoff-run-top-recovered-900,signoff/irf_top_recovered_900.toml,$(SIGNOFF_TOP_RECOVERED_900_OUT),eco-src))
+$(eval $(call signoff_step,signoff-run-axi,signoff/irf_top_axi.toml,$(SIGNOFF_AXI_OUT),axi-src))
+$(eval $(call signoff_step,signoff-run-axi-900,signoff/irf_top_axi_900.toml,$(SIGNOFF_AXI_900_OUT),axi-src))
 
 # The two grades of a level run side by side, with half the jobs each.
 # Both always finish, and either failing fails the step.
 signoff_pair = $(MAKE) --no-print-directory -k -j 2 $(1) $(1)-900 SIGNOFF_JOBS=$$(($(SIGNOFF_JOBS) / 2))
 
 .PHONY: signoff-run-slices signoff-run-tops signoff-run-slice-ecos signoff-run-ecos
-.PHONY: signoff-run-recovered-slices signoff-run-recovered-tops
+.PHONY: signoff-run-recovered-slices signoff-run-recovered-tops signoff-run-axi-tops
 signoff-run-slices:
 	$(call signoff_pair,signoff-run-slice)
 signoff-run-tops:
@@ -438,6 +443,8 @@ signoff-run-recovered-slices:
 	$(call signoff_pair,signoff-run-recovered)
 signoff-run-recovered-tops:
 	$(call signoff_pair,signoff-run-top-recovered)
+signoff-run-axi-tops:
+	$(call signoff_pair,signoff-run-axi)
 
 floorplan-slice-final:
 	FLOORPLAN_DB=build/irf_slice/final.odb FLOORPLAN_LEVEL=irf_slice FLOORPLAN_FLOW=flow/irf_slice/2_floorplan.tcl \
