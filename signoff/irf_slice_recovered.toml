@@ -18,7 +18,8 @@ gds   = "build/irf_slice_recovered/final.gds"
 # Power
 # ----------------------------------------------------------------------
 
-# 5% under the 7.96 mW of release 1.3 at this grade
+# 5% under the 10.10 mW of the release 1.3 slice at this grade under the
+# power virus, less 1/80 mW so that the top keeps about 0.1 mW
 [[goal]]
 figure = "power_mw"
-max    = 7.55
+max    = 9.57

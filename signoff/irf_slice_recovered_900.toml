@@ -18,7 +18,8 @@ gds   = "build/irf_slice_recovered/final.gds"
 # Power
 # ----------------------------------------------------------------------
 
-# 5% under the 8.94 mW of release 1.3 at this grade
+# 5% under the 11.34 mW of the release 1.3 slice at this grade under the
+# power virus, less 1/80 mW so that the top keeps about 0.1 mW
 [[goal]]
 figure = "power_mw"
-max    = 8.48
+max    = 10.75
