@@ -17,8 +17,9 @@ result still in flight. This document gives what is seen at the ports and
 the AXI4-Lite registers. Every number that verification needs is given here
 once.
 
-This document describes release 1.2. Release 1.1 differs from it only in
-the error count and in the register at 0x01C, as listed in section 8.3.
+This document describes release 1.5. Earlier releases differ from it in
+the error count, the register at 0x01C and the write handshake of the
+AXI slave, as listed in section 8.3.
 
 ``ENTRIES`` is a package parameter of ``irf_pkg`` (48 to 80, set to 80).
 Register numbers are ``W = $clog2(ENTRIES)`` bits wide. Cycle ``n`` ends at
@@ -266,13 +267,16 @@ are not affected.
 -------------
 
 From the moment ``axi_rst_n`` falls, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer
-in progress is dropped without a response. The error log is cleared and
-the injection is disarmed. Errors delivered while the AXI domain is in
-reset are not logged. The ready signals rise again once the AXI logic has
-left reset, just after the third ``axi_clk`` edge after ``axi_rst_n``
-rises, so a transfer can be accepted at the fourth edge. The core path is
-not affected.
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A
+transfer in progress is dropped without a response. The error log is
+cleared and the injection is disarmed. A result of the armed unit arriving
+in the cycle in which ``axi_rst_n`` falls or in the next two cycles may
+use the injection up. Errors delivered while the AXI domain is in reset
+are not logged. Errors delivered after the third ``axi_clk`` edge after
+``axi_rst_n`` rises are logged, and earlier ones are not. The ready
+signals rise again once the AXI logic has left reset, just after the third
+``axi_clk`` edge after ``axi_rst_n`` rises, so a transfer can be accepted
+at the fourth edge. The core path is not affected.
 
 8 AXI4-Lite registers
 =====================
@@ -293,7 +297,9 @@ offset   name        access  fields
                              [23:16] byte mask of the first error
 0x014    ERR_CLEAR   WO      write with bit 0 set clears the log; reads as zero
 0x018    INJ_CTRL    RW      [3:0] unit, [15:8] byte mask, [31] arm;
-                             reads [31] as the armed state
+                             [3:0] and [15:8] read as last written, zero
+                             after the AXI reset; reads [31] as the armed
+                             state
 0x01C    ERR_LAST    RO      [4:0] operand, [14:8] register number,
                              [23:16] byte mask of the most recent error
 =======  ==========  ======  ====================================================
@@ -307,14 +313,29 @@ included, get SLVERR, and reads then return zero.
 8.1 Handshakes
 --------------
 
-A write is accepted at the ``axi_clk`` edge at which ``s_axi_awvalid`` and
-``s_axi_wvalid`` are both high and no write response is pending. The slave
-raises ``s_axi_awready`` and ``s_axi_wready`` together in that cycle, so
-the address and data must be presented together. ``s_axi_bvalid`` rises at
-that edge and stays high until ``s_axi_bready``. A read is accepted at an
-edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high;
-``s_axi_arready`` is high while no read response is pending.
-``s_axi_rvalid`` rises at that edge and stays high until ``s_axi_rready``.
+Every output of the slave is driven from registers, so it changes only
+just after a rising ``axi_clk`` edge, apart from the fall of the readies
+and valids when ``axi_rst_n`` is asserted (section 7.2).
+
+``s_axi_awready`` is high while no write response is pending and the
+slave holds no write address, and ``s_axi_wready`` while no write
+response is pending and the slave holds no write data. The address is
+taken and held at an edge at which ``s_axi_awvalid`` and
+``s_axi_awready`` are high, and the data at one at which ``s_axi_wvalid``
+and ``s_axi_wready`` are high. A master may raise ``s_axi_awvalid`` and
+``s_axi_wvalid`` in either order, in the same cycle or in different
+cycles. A write is accepted at the edge at which the second of the two
+is taken, or at the edge that takes both, and it is taken exactly once.
+``s_axi_bvalid`` rises at that edge and stays high until
+``s_axi_bready``.
+
+A read is accepted at an edge at which ``s_axi_arvalid`` and
+``s_axi_arready`` are high. ``s_axi_arready`` is high while no read
+response is pending. ``s_axi_rvalid`` rises at that edge and stays high
+until ``s_axi_rready``.
+
+A response is pending from the edge that accepts its transfer up to and
+including the edge at which it is taken.
 
 A read and a write accepted at the same edge both complete. The read returns
 the register contents from before the write.
@@ -322,32 +343,40 @@ the register contents from before the write.
 8.2 Timing against the core
 ---------------------------
 
-A write to ERR_CLEAR or INJ_CTRL accepted at ``axi_clk`` edge ``X`` acts in
-the ``clk`` domain exactly once, at ``clk`` edge ``X + 1`` or ``X + 2``
+A write to ERR_CLEAR or INJ_CTRL accepted at ``axi_clk`` edge ``X`` acts
+in the ``clk`` domain exactly once, at ``clk`` edge ``X + 1`` or ``X + 2``
 (counted in ``clk`` edges). An error delivered at the edge at which a
 clear acts is kept in the cleared log. An error delivered at edge ``X`` or
-earlier is cleared, one delivered at ``X + 3`` or later is kept, and one in
-between may be either. An injection applies to results arriving in cycle
-``X + 3`` or later, may apply from cycle ``X + 1``, and not before. A read
-accepted at edge ``Y`` returns the log as it stood after ``clk`` edge
-``Y - 1`` at the latest and ``Y - 4`` at the earliest.
+earlier is cleared, one delivered at ``X + 2`` or later is kept, and one
+delivered at ``X + 1`` may be either. An injection applies to results
+arriving in cycle ``X + 3`` or later, may apply from cycle ``X + 1``, and
+not before. A read accepted at edge ``Y`` returns the log as it stood
+after ``clk`` edge ``Y - 1`` at the latest and ``Y - 4`` at the earliest.
+The armed state is read as it stood after ``clk`` edge ``Y - 1``.
 
 ERR_LAST follows the timing of ERR_FIRST in each of these cases. A clear
 empties it at the edge at which the clear acts, unless an error is
 delivered at that edge. That error is kept in the cleared log, so ERR_LAST
 then holds it, as ERR_FIRST does.
 
-8.3 Release 1.1
----------------
+8.3 Earlier releases
+--------------------
 
-Release 1.1 differs from release 1.2 in the two items below. Everything
-else in this document holds for both releases.
+Earlier releases differ from release 1.5 in the items below. Everything
+else in this document holds for them too.
 
-===============  ============================================================
-item             release 1.1
-===============  ============================================================
-ERR_COUNT        [7:0] error count, saturating at 255, with the overflow
-                 flag set when a count above 255 would be reached
-offset 0x01C     unmapped, no ERR_LAST. Reads and writes get SLVERR, and
-                 reads return zero.
-===============  ============================================================
+=================  ============  ==============================================
+item               releases      behaviour
+=================  ============  ==============================================
+ERR_COUNT          1.1           [7:0] error count, saturating at 255, with the
+                                 overflow flag set when a count above 255 would
+                                 be reached
+offset 0x01C       1.1           unmapped, no ERR_LAST. Reads and writes get
+                                 SLVERR, and reads return zero.
+write handshake    1.1 to 1.4    ``s_axi_awready`` and ``s_axi_wready`` are
+                                 high together in a cycle in which
+                                 ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+                                 both high and no write response is pending,
+                                 and follow the valids within the cycle. The
+                                 write is accepted at the edge that ends it.
+=================  ============  ==============================================
