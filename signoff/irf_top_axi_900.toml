@@ -27,3 +27,14 @@ lef  = "build/irf_slice_recovered/views/irf_slice.lef"
 gds  = "build/irf_slice_recovered/final.gds"
 lib  = { slow = "build/irf_slice_recovered/views/irf_slice_SS.lib", typical = "build/irf_slice_recovered/views/irf_slice_TT.lib", fast = "build/irf_slice_recovered/views/irf_slice_FF.lib" }
 report = "build/signoff/irf_slice_recovered_900/report.json"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Under the power virus, eight slices 5% under the release 1.3 slice and
+# the top's own power of release 1.3 (18.53 mW): the 109.24 mW of the
+# release 1.3 block at this grade, less 5% of its eight slices
+[[goal]]
+figure = "power_mw"
+max    = 104.7

@@ -30,8 +30,9 @@ report = "build/signoff/irf_slice_recovered/report.json"
 # Power
 # ----------------------------------------------------------------------
 
-# eight slices at their goal and the top's own power of release 1.3,
-# 5% under the 79.5 mW of release 1.3 at this grade
+# Under the power virus, eight slices 5% under the release 1.3 slice and
+# the top's own power of release 1.3 (16.53 mW): the 97.29 mW of the
+# release 1.3 block at this grade, less 5% of its eight slices
 [[goal]]
 figure = "power_mw"
-max    = 76.3
+max    = 93.2
