@@ -357,3 +357,30 @@ The review found the following parts of the plan sound:
   both flavours.
 - The top counts each slice at that slice's own run, and the IR, SLVT
   and cell limits hold.
+
+4 Faults of the hand-off (release 1.5)
+======================================
+
+The faults below were found in the hand-off of releases 1.3 and 1.4, not
+in a plan. Each is mended in release 1.5 (specification, section 16) and
+covered by the test or run named.
+
+====  ========================================  ========  ========================================  ==================================
+ref   failing case                              severity  fix                                       covered by
+====  ========================================  ========  ========================================  ==================================
+H1    ``s_axi_awready`` and ``s_axi_wready``    serious   Each ready is driven from registers; a    ``make axi-ready`` (passes on the
+      rise 400 ps into a cycle in which the               channel is taken on its own handshake     release 1.5 copy, fails on that
+      master raises ``s_axi_awvalid`` and                 and held, and the write is done at the    of release 1.3); the bench and the
+      ``s_axi_wvalid`` together: a path from              edge that takes its second part.          top's sign-off on the second copy
+      input to output within the cycle, which
+      AXI rules out.
+H2    The bump script gave both rails           serious   Each rail on its own 50 um lattice, VSS   the IR check of ``irf_top_axi``
+      alternate sites of one 25 um lattice:               offset by half the pitch in x and y:      and ``irf_top_axi_900``; the IR
+      68 bumps a rail, the nearest of the same            36 VDD and 32 VSS bumps, 264 and 252      maps
+      rail 35.4 um away, twice the plan's.                feed points.
+H3    The workload gave each result a new       serious   Each result alternates between a value    the workload run's goals (100.0%
+      random value every cycle, so only about             and its complement, and bypass reads      of result and operand bits at 48,
+      half of the data bits toggled; power and            take stages 0 and 2 only. The power       64 and 80 entries); the power and
+      IR were measured at about half the                  goals are set again from the release      IR checks of all four release 1.5
+      activity that the requirement sets.                 1.3 figures under the new workload.       configurations
+====  ========================================  ========  ========================================  ==================================

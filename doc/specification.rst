@@ -1072,25 +1072,25 @@ which so sees the same slice RTL and GDS as the top's.
 --------------
 
 The parts of each release are listed below. Sections 1 to 13 hold for
-every release except where this section says otherwise.
+every release except where this section or section 16 says otherwise.
 
-=======================  ======================  ======================  ======================  ==========================
-part                     release 1.1             release 1.2             release 1.3             release 1.4
-=======================  ======================  ======================  ======================  ==========================
-slice layout             routed 1.1 slice        the same                the same                the recovered slice
-top layout               routed 1.1 top after    the ECO'd top           the same                the same, with the
-                         its hold step                                                           recovered slice's views
-RTL, model, testbench    as committed            the patched copy        the patched copy with   as release 1.3
-                                                                         the checks of 14.9
-constraints, flow        as committed            the same, plus the      the same                the same, plus the
-                                                 ECO stage                                       recovered slice's flow
-ERR_COUNT, 0x01C         Fiora-IRF interface,    Fiora-IRF interface,    as release 1.2          as release 1.2
-                         section 8.3             sections 6.1 and 8
-top sign-off             ``irf_top``,            ``irf_top_eco``,        ``irf_top_eco``,        ``irf_top_recovered``,
-                         ``irf_top_900``         ``irf_top_eco_900``     ``irf_top_eco_900``     ``irf_top_recovered_900``
-slice sign-off           ``irf_slice``,          the same                ``irf_slice_eco``,      ``irf_slice_recovered``,
-                         ``irf_slice_900``                               ``irf_slice_eco_900``   ``irf_slice_recovered_900``
-=======================  ======================  ======================  ======================  ==========================
+=====================  ====================  ====================  =====================  ===========================  ========================
+part                   release 1.1           release 1.2           release 1.3            release 1.4                  release 1.5
+=====================  ====================  ====================  =====================  ===========================  ========================
+slice layout           routed 1.1 slice      the same              the same               the recovered slice          the recovered slice
+top layout             routed 1.1 top after  the ECO'd top         the same               the same, with the           the top after the AXI
+                       its hold step                                                      recovered slice's views      ready ECO, on it
+RTL, model, testbench  as committed          the patched copy      the patched copy with  as release 1.3               the second patched copy,
+                                                                   the checks of 14.9                                  with the AXI patch
+constraints, flow      as committed          the same, plus the    the same               the same, plus the           the same, plus the AXI
+                                             ECO stage                                    recovered slice's flow       ECO stage and its bumps
+ERR_COUNT, 0x01C       Fiora-IRF interface,  Fiora-IRF interface,  as release 1.2         as release 1.2               as release 1.2
+                       section 8.3           sections 6.1 and 8
+top sign-off           ``irf_top``,          ``irf_top_eco``,      ``irf_top_eco``,       ``irf_top_recovered``,       ``irf_top_axi``,
+                       ``irf_top_900``       ``irf_top_eco_900``   ``irf_top_eco_900``    ``irf_top_recovered_900``    ``irf_top_axi_900``
+slice sign-off         ``irf_slice``,        the same              ``irf_slice_eco``,     ``irf_slice_recovered``,     as release 1.4
+                       ``irf_slice_900``                           ``irf_slice_eco_900``  ``irf_slice_recovered_900``
+=====================  ====================  ====================  =====================  ===========================  ========================
 
 15 Slice power recovery (release 1.4)
 =====================================
@@ -1104,8 +1104,10 @@ top keeps its routed database and takes the recovered slice's views.
 15.1 Where the power goes
 -------------------------
 
-The release 1.3 slice's power, from its sign-off at both grades, is
-listed below in mW. Leakage is part of each group.
+The release 1.3 slice's power under the workload of releases 1.1 to 1.4,
+whose data toggled about half as often as the power virus (section 16),
+from its sign-off at both grades, is listed below in mW. The levers of
+section 15.3 were weighed on it. Leakage is part of each group.
 
 =============================  =======  =======  ======
 group                          800 MHz  900 MHz   share
@@ -1149,19 +1151,10 @@ grades beside it.
 15.2 Goals and boundary figures
 -------------------------------
 
-The goals are 5% under release 1.3, listed below. The block's goal is
-eight slices at their goal and the top's own power of release 1.3 (15.8
-and 17.7 mW), with about 0.1 mW left for the top's ECO stage and the new
-slice pin loads.
-
-===================  ==========  ==========
-power, mW            800 MHz     900 MHz
-===================  ==========  ==========
-slice, release 1.3   7.96        8.94
-slice goal           7.55        8.48
-block, release 1.3   79.5        89.3
-block goal           76.3        85.7
-===================  ==========  ==========
+The goals are 5% under release 1.3. The block's goal is eight slices at
+their goal and the top's own power of release 1.3, with about 0.1 mW left
+for the top's ECO stage and the new slice pin loads. Section 16.4 gives
+the goals and the release 1.3 figures under the power virus.
 
 Two figures at the slice boundary bind the recovered slice, because the
 top's clock tree and layout are kept and cannot follow them.
@@ -1245,19 +1238,21 @@ found none.
 
 The sign-off configurations of release 1.4 are listed below. Each
 includes the locked limits of its level and grade and reads the patched
-design.
+design. Release 1.5 keeps the slice's and replaces the top's (section
+16.5).
 
 ==============================  ========================================================
 configuration                   what it adds
 ==============================  ========================================================
-``irf_slice_recovered``,        the recovered layout; ``power_mw`` at most 7.55 and
-``irf_slice_recovered_900``     8.48 mW; ``[frozen]`` from the routed 1.1 slice, keeping
+``irf_slice_recovered``,        the recovered layout; the ``power_mw`` goals of section
+``irf_slice_recovered_900``     16.4; ``[frozen]`` from the routed 1.1 slice, keeping
                                 ports, pins, pin order and outline
 ``irf_top_recovered``,          the top after the slice ECO stage, with the recovered
 ``irf_top_recovered_900``       slice as its macro and the slice's run of the same grade
-                                for the levels check; ``power_mw`` at most 76.3 and
-                                85.7 mW; ``[frozen]`` from the routed 1.3 top, keeping
-                                ports, pins, pin order, outline, placement and clock tree
+                                for the levels check; the block's ``power_mw`` goals of
+                                section 16.4; ``[frozen]`` from the routed 1.3 top,
+                                keeping ports, pins, pin order, outline, placement and
+                                clock tree
 ==============================  ========================================================
 
 The slice's frozen table keeps no logic, since the chains are stitched
@@ -1277,3 +1272,162 @@ credit that sign-off gives between a launching register and the block's
 reference register, because a capturing register of the chip shares the
 tree only up to the clock port. Each port group's slack under it is
 recorded at both grades in the hand-off record.
+
+16 AXI ready ECO, bump plan and power virus (release 1.5)
+==========================================================
+
+Release 1.5 mends three faults of the hand-off. The AXI slave's write
+readies followed the valids within the cycle. The IR check of the top
+was fed by twice the bumps per rail that section 9 plans. Power and IR
+were measured on a workload whose data toggled about half as often as
+the power virus of section 11 sets. The RTL is mended by an ECO on the
+routed top of release 1.4, the bumps by the top's bump script, and the
+workload by the bench patch. The slice layout is the recovered slice of
+section 15, laid out again by its flow, whose placement and repair now
+price the power of the power virus.
+
+16.1 AXI slave
+--------------
+
+In releases 1.1 to 1.4, ``s_axi_awready`` and ``s_axi_wready`` were the
+AND of ``s_axi_awvalid`` and ``s_axi_wvalid`` with the slave's state, a
+path from inputs to outputs within the cycle that AXI rules out. In
+release 1.5 each ready is driven from registers alone, and a channel is
+taken on its own handshake and held, as the Fiora-IRF interface, section
+8.1, states. A write whose two parts come in one cycle is accepted at
+the same edge as before, so section 8.2 holds unchanged. The other
+outputs of the slave were already driven from registers, and so is the
+fall of every ready and valid when ``axi_rst_n`` is asserted, since the
+synchronizer's output flop is cleared at once.
+
+The change is ``eco/axi.patch``, which make applies after the patches of
+releases 1.2 and 1.3 to a second copy of the sources under
+``build/axi/src``. It also corrects the comment on the error log's reset
+gating. The registers whose next state is new or changed are listed
+below.
+
+====================================================  ====  ===========================================
+register or port                                      bits  change
+====================================================  ====  ===========================================
+``u_axi_regs.address_held_q``, ``data_held_q``        2     new, a held address and held data
+``u_axi_regs.address_word_q``                         10    new, the held word address
+``u_axi_regs.data_q``, ``strobe_q``                   17    new, the held data bits that a write reads
+                                                            (0 to 3, 8 to 15, 31) and the strobes
+``s_axi_awready``, ``s_axi_wready``                   2     driven from the held flags and
+                                                            ``bvalid_q``
+``bvalid_q``, ``bresp_q``                             3     set at the edge that takes the second part
+``clear_toggle``, ``inj_toggle``, ``inj_*_request``   15    written from the held or live part
+====================================================  ====  ===========================================
+
+The list is written by ``scripts/eco_patch.py`` as in section 14.2, with
+2^20 random patterns: with the 2^14 of release 1.2 it missed
+``clear_toggle`` and ``inj_mask_request[7]``, whose change shows only on a
+write to one word with held data.
+
+A directed test, ``make axi-ready``, drives the slave alone, raises the
+valids inside the cycle together and apart in either order, and samples
+every output just after each ``axi_clk`` edge and just before the next.
+It checks that each write is taken once with its data. It passes on the
+second copy and fails on the copy of release 1.3.
+
+16.2 ECO
+--------
+
+The ECO stage of section 14.3 runs on the routed top of release 1.4 with
+the recovered slice's views, then the top's hold step, GDS and views, in
+a run folder of its own (``build/axi/tree``). The stage differs from that
+of release 1.2 in the points below.
+
+- An output port is a changed end. Its buffer's input takes the new cone,
+  so the port keeps its buffer.
+- The new flops are clocked by ``axi_clk`` without a gate. Each hangs on
+  the leaf of the ``axi_clk`` tree nearest to it, and joins chain 38
+  behind the chain flop nearest to it. The 29 flops take chain 38 from
+  54 flops to 83.
+- Copied cells and nets take the prefix ``axi_``, since the base holds
+  the ``eco_`` cells of release 1.2.
+- The new flops that take ``s_axi_awaddr`` and ``s_axi_wdata`` through a
+  mux miss hold at FF by up to 28.6 ps, more than the hold step's one
+  delay cell gives. The stage repairs the hold of the new cones to 25 ps,
+  on new nets alone, before the incremental route.
+
+The hold step then runs unchanged with its 12 ps margin.
+
+16.3 Bumps
+----------
+
+Each rail now stands on its own lattice of 50 um pitch, and the VSS
+lattice is offset from the VDD lattice by half the pitch in x and in y.
+On the frozen die this gives 36 VDD bumps (9 columns by 4 rows) and 32
+VSS bumps (8 by 4). The bump plan is given in the Fiora-IRF integration
+notes, section 8.1. The slice check feeds its grid at its M6 supply pins,
+as before.
+
+16.4 Power virus and power goals
+--------------------------------
+
+In the ``workload`` run each result now alternates between one random
+value and its complement, and the read planner takes bypass reads at
+stages 0 and 2 only, so every result and operand bit toggles in every
+cycle. The run checks both as goals. Sign-off's power and IR checks of
+both levels take their activity from it, and the recovered slice's flow
+prices placement and repair by a dump of the same run.
+
+The power goals of section 15.2 are set again the same way from the
+release 1.3 figures under the power virus, which the power check of the
+release 1.3 configurations measured alone. The slice goal is 5% under
+the release 1.3 slice, rounded down so that eight slices and the top's
+own power leave about 0.1 mW under the block goal. The block goal is
+eight slices 5% under release 1.3 and the top's own power of release
+1.3.
+
+===================  ==========  ==========
+power, mW            800 MHz     900 MHz
+===================  ==========  ==========
+slice, release 1.3   10.095      11.339
+slice goal           9.57        10.75
+top's own, 1.3       16.528      18.526
+block, release 1.3   97.29       109.24
+block goal           93.2        104.7
+===================  ==========  ==========
+
+The IR limits stay at 1.0% for the slice and 1.4% for the top, at the
+run's power.
+
+16.5 Sign-off
+-------------
+
+The sign-off configurations of release 1.5 are listed below. Each
+includes the locked limits of its level and grade.
+
+==============================  ==============================================================
+configuration                   what it adds
+==============================  ==============================================================
+``irf_slice_recovered``,        the recovered slice, the second copy's RTL and bench
+``irf_slice_recovered_900``     (``eco/axi_slice.json``); ``power_mw`` at most 9.57 and
+                                10.75 mW; ``[frozen]`` as in section 15.5
+``irf_top_axi``,                the top after the ECO, the second copy
+``irf_top_axi_900``             (``eco/axi_design.json``), the recovered slice as its macro
+                                with the slice's run of the same grade; ``power_mw`` at most
+                                93.2 and 104.7 mW; ``[frozen]`` from the routed top of
+                                release 1.4, keeping ports, pins, pin order, outline,
+                                placement and clock tree, except the cells swept and the
+                                flops added
+==============================  ==============================================================
+
+The ECO's own targets are goals on the figures of the frozen check, set
+from the trial run (AXI ready ECO runs, section 2).
+
+=================  ==============  ==============================================
+figure             bound           source
+=================  ==============  ==============================================
+``cells_added``    at most 400     362 in the trial (175 copied, 187 of the
+                                   repair), and up to 20 hold cells
+``cells_moved``    0               no start cell moves
+``nets_rerouted``  at most 600     528 in the trial, and the hold cells' nets at
+                                   the trial's ratio of 1.27 nets a touched net
+=================  ==============  ==============================================
+
+make signoff signs off these four configurations and runs the project's
+checks of section 15.5 on the top after the ECO, with the directed test
+of section 16.1.
