@@ -40,3 +40,8 @@ irf_slice_recovered,rec-1,11_finish,-1.2,-1.2,13.6,0,0,3711.1,power-priced place
 irf_slice_recovered,rec-2,11_finish,18.7,0,11.9,0,0,3730.9,rec-1 without slack given away; root delay cell chosen from a list; estimate 7.71 mW
 irf_slice_recovered,rec-3,11_finish,34.1,0,13.2,0,0,3726.0,rec-2 with eight draws; tree without data paths; power recovery after setup repair; estimate 7.67 mW; kept as the recovered slice
 irf_slice_recovered,rec-4,11_finish,5.0,0,12.4,0,0,3728.0,rec-3 with slack given away behind a 30 ps margin; estimate 7.66 mW; dropped
+irf_top_axi,axi-1,11_patch,,,,,,,change list of 2^14 patterns (18 ends); stopped: copied cell eco__20968_ exists already in the start
+irf_top_axi,axi-2,11_patch,,,,,,,2^20 patterns (20 ends) and prefix axi_; stopped: no leaf of the axi_clk tree found past its root delay cells
+irf_top_axi,axi-3,12_eco,33.5,0,-7.0,,0,,walk passes the delay cells; routed; hold step fails on the new flops fed from s_axi_awaddr and s_axi_wdata (-29.0 ps before its one delay cell)
+irf_top_axi,axi-4,11_patch,,,,,0,,hold repair of 25 ps with start cells held; 2911 cells added and 5511 nets routed again, since the top's own ends took delay too; dropped
+irf_top_axi,axi-5,12_eco,33.5,0,12.0,,0,,hold repair of 25 ps on new nets alone; 362 cells added; 417 nets routed again; hold step adds none; kept

@@ -62,33 +62,33 @@ irf_slice_eco_900,wire_length_um,289536
 irf_slice_recovered,bench_groups_per_cycle,1
 irf_slice_recovered,bench_workload_end_ns,1543.12
 irf_slice_recovered,bench_workload_start_ns,43.125
-irf_slice_recovered,cell_area_um2,3725.98
+irf_slice_recovered,cell_area_um2,3715.35
 irf_slice_recovered,core_area_um2,7423.03
 irf_slice_recovered,die_area_um2,7656.77
 irf_slice_recovered,excepted_endpoints,0
 irf_slice_recovered,exceptions,2
-irf_slice_recovered,hold_slack_ns,0.013336
+irf_slice_recovered,hold_slack_ns,0.012602
 irf_slice_recovered,period_ns,1.25
-irf_slice_recovered,power_mw,7.48932
-irf_slice_recovered,setup_slack_ns,0.125802
+irf_slice_recovered,power_mw,9.3292
+irf_slice_recovered,setup_slack_ns,0.134217
 irf_slice_recovered,synth_cells,21409
 irf_slice_recovered,timed_endpoints,9120
-irf_slice_recovered,wire_length_um,285848
+irf_slice_recovered,wire_length_um,289869
 irf_slice_recovered_900,bench_groups_per_cycle,1
 irf_slice_recovered_900,bench_workload_end_ns,1543.12
 irf_slice_recovered_900,bench_workload_start_ns,43.125
-irf_slice_recovered_900,cell_area_um2,3725.98
+irf_slice_recovered_900,cell_area_um2,3715.35
 irf_slice_recovered_900,core_area_um2,7423.03
 irf_slice_recovered_900,die_area_um2,7656.77
 irf_slice_recovered_900,excepted_endpoints,0
 irf_slice_recovered_900,exceptions,2
-irf_slice_recovered_900,hold_slack_ns,0.013336
+irf_slice_recovered_900,hold_slack_ns,0.012602
 irf_slice_recovered_900,period_ns,1.111
-irf_slice_recovered_900,power_mw,8.41129
-irf_slice_recovered_900,setup_slack_ns,0.056802
+irf_slice_recovered_900,power_mw,10.4788
+irf_slice_recovered_900,setup_slack_ns,0.063778
 irf_slice_recovered_900,synth_cells,21409
 irf_slice_recovered_900,timed_endpoints,9120
-irf_slice_recovered_900,wire_length_um,285848
+irf_slice_recovered_900,wire_length_um,289869
 irf_top,bench_groups_per_cycle,1
 irf_top,bench_workload_end_ns,1543.12
 irf_top,bench_workload_start_ns,43.125
@@ -121,6 +121,38 @@ irf_top_900,setup_slack_ns,0.065965
 irf_top_900,synth_cells,21268
 irf_top_900,timed_endpoints,22926
 irf_top_900,wire_length_um,500996
+irf_top_axi,bench_groups_per_cycle,1
+irf_top_axi,bench_workload_end_ns,1543.12
+irf_top_axi,bench_workload_start_ns,43.125
+irf_top_axi,cell_area_um2,4668.6
+irf_top_axi,core_area_um2,86117.7
+irf_top_axi,die_area_um2,86792.2
+irf_top_axi,excepted_endpoints,270
+irf_top_axi,exceptions,7
+irf_top_axi,hold_slack_ns,0.009335
+irf_top_axi,max_delays_ns,3.75
+irf_top_axi,period_ns,1.25
+irf_top_axi,power_mw,91.1192
+irf_top_axi,setup_slack_ns,0.12113
+irf_top_axi,synth_cells,21729
+irf_top_axi,timed_endpoints,23154
+irf_top_axi,wire_length_um,505890
+irf_top_axi_900,bench_groups_per_cycle,1
+irf_top_axi_900,bench_workload_end_ns,1543.12
+irf_top_axi_900,bench_workload_start_ns,43.125
+irf_top_axi_900,cell_area_um2,4668.6
+irf_top_axi_900,core_area_um2,86117.7
+irf_top_axi_900,die_area_um2,86792.2
+irf_top_axi_900,excepted_endpoints,270
+irf_top_axi_900,exceptions,7
+irf_top_axi_900,hold_slack_ns,0.009335
+irf_top_axi_900,max_delays_ns,3.333
+irf_top_axi_900,period_ns,1.111
+irf_top_axi_900,power_mw,102.309
+irf_top_axi_900,setup_slack_ns,0.044402
+irf_top_axi_900,synth_cells,21729
+irf_top_axi_900,timed_endpoints,23154
+irf_top_axi_900,wire_length_um,505890
 irf_top_eco,bench_groups_per_cycle,1
 irf_top_eco,bench_workload_end_ns,1543.12
 irf_top_eco,bench_workload_start_ns,43.125
