@@ -19,22 +19,23 @@ register numbers are 7 bits wide. The ports are given in the Fiora-IRF
 interface, section 3, the budgets of both grades in section 3.2 below,
 and the floorplan in the Fiora-IRF specification, section 8.
 
-These notes describe release 1.4. Its top is the routed top of releases
-1.2 and 1.3, the release 1.1 top changed by the error log ECO (16-bit
-ERR_COUNT, ERR_LAST at 0x01C; the Fiora-IRF specification, section 14),
-and its eight slices are the recovered slice of release 1.4: a second
-layout of the same slice netlist with 5.9% less power (the specification,
-section 15). The recovered slice keeps the slice's pins, outline, grid
-and scan ports, and its abstract equals that of the earlier slice byte
-for byte, so the top's routes to the slice pins are unchanged. The slice
-ECO stage of release 1.4 found no end of the top to mend, and the top's
-layout is that of release 1.3. In the recording run of release 1.4 all
-four sign-off runs, slice and top at 800 and 900 MHz, gave SIGNOFF PASS,
-and flat timing of the two levels passes at both grades. Leaving aside
-the slices, taps, decap and filler, the top holds 36,857 cells with
-4,637.3 um2 of area. Its utilization with the slices is 76.8%, and its
-layout has no DRC marker in the judged rules and no router violation
-(top sign-off).
+These notes describe release 1.5. Its top is the routed top of release
+1.4 changed by the AXI ready ECO, which drives the AXI slave's write
+readies from registers (the Fiora-IRF specification, section 16). The
+top of release 1.4 is that of releases 1.2 and 1.3, the release 1.1 top
+changed by the error log ECO (section 14 there). Its eight slices are the
+recovered slice, a second layout of the slice netlist with less power
+(section 15 there), laid out again in release 1.5 under the power virus.
+The recovered slice keeps the slice's pins, outline, grid and scan
+ports, and its abstract equals that of the earlier slice byte for byte,
+so the top's routes to the slice pins are unchanged. Power and IR drop
+are measured on the power virus, and the top's IR check is fed by the
+bumps of section 8.1. In the sign-off of release 1.5 all four runs,
+slice and top at 800 and 900 MHz, gave SIGNOFF PASS, and flat timing of
+the two levels passes at both grades. Leaving aside the slices, taps,
+decap and filler, the top holds 37,148 cells with 4,668.6 um2 of area.
+Its utilization with the slices is 76.8%, and its layout has no DRC
+marker in the judged rules and no router violation (top sign-off).
 
 Some items stay open. Three control mutants of the top survive its
 testbench, and the top holds about twice the cells that the
@@ -268,18 +269,18 @@ pin (top sign-off). They do not depend on the grade.
 clock        SS        TT        FF
 ===========  ========  ========  ========
 ``clk``      470.2 ps  351.3 ps  283.7 ps
-``axi_clk``  491.8 ps  360.2 ps  287.5 ps
+``axi_clk``  497.4 ps  364.3 ps  290.7 ps
 ===========  ========  ========  ========
 
-These are the arrivals of the ECO'd top of release 1.2, whose layout
-releases 1.3 and 1.4 keep. The ECO moved
-them by at most 2.6 ps from release 1.1 (469.4, 350.7 and 283.1 ps for
-``clk``, 489.2, 358.4 and 286.2 ps for ``axi_clk``).
+These are the arrivals of the top of release 1.5. The AXI ready ECO
+hung 29 flops on the ``axi_clk`` tree, which moved its mean by 5.6 ps at
+SS (491.8, 360.2 and 287.5 ps before), and left the ``clk`` tree as
+it was.
 
 Every port has a minimum input and output delay of 0 ps against the same
-mean arrival. The 700 ``clk`` port registers lie within 20.6 ps of
-their mean and the 55 ``axi_clk`` port registers within 1.4 ps at SS,
-against a limit of 5% of each period at each grade (top sign-off). A
+mean arrival. The port registers lie within 20.0 ps of their clock's
+mean at SS, against a limit of 5% of each period at each grade (top
+sign-off). A
 chain of 14 SLVT cells (10 BUFx2 and 4 HB4xp67) at the ``axi_clk`` root
 matches the two trees inside the block (top layout).
 
@@ -296,12 +297,12 @@ depend on the grade.
 crossing                setup at SS  setup at SS  hold at FF
                         800 MHz      900 MHz
 ======================  ===========  ===========  ==========
-``clk`` to ``axi_clk``  +498.1 ps    +359.1 ps    +13.5 ps
-``axi_clk`` to ``clk``  +464.8 ps    +325.8 ps    +39.8 ps
+``clk`` to ``axi_clk``  +486.4 ps    +347.4 ps    +25.5 ps
+``axi_clk`` to ``clk``  +352.9 ps    +213.9 ps    +45.6 ps
 ======================  ===========  ===========  ==========
 
 The hold margins bind. The chip must deliver each rising edge of
-``axi_clk`` at its pin less than 13 ps after and less than 39 ps before
+``axi_clk`` at its pin less than 25 ps after and less than 45 ps before
 the rising edge of ``clk`` that it is aligned with, at both grades.
 
 5.4 Slices inside the top
@@ -320,15 +321,15 @@ arrival at the ``clk`` registers of the top, within a window of 5% of the
 corner  top mean  slice port           farthest              spread of
                   registers                                  both levels
 ======  ========  ===================  ====================  ===========
-SS      471.7 ps  440.0 to 473.7 ps    -31.6 ps, u_slice_5   56.1 ps
-FF      282.4 ps  256.4 to 291.1 ps    -25.9 ps, u_slice_5   34.7 ps
+SS      471.7 ps  439.1 to 474.3 ps    -32.6 ps, u_slice_5   57.1 ps
+FF      282.4 ps  261.7 to 293.5 ps    -20.7 ps, u_slice_5   31.8 ps
 ======  ========  ===================  ====================  ===========
 
-These are the arrivals with the recovered slice of release 1.4. With the
-slice of releases 1.1 to 1.3 the farthest port register lay 40.9 ps
-early at SS. The recovered slice's tree holds its port registers within
--10.3 to -1.5 ps of that slice's at SS and FF (Slice power recovery runs,
-section 6).
+These are the arrivals with the recovered slice as release 1.5 lays it
+out. With the slice of releases 1.1 to 1.3 the farthest port register
+lay 40.9 ps early at SS. The recovered slice's tree holds its port
+registers within -9.7 to +1.4 ps of that slice's at SS and FF
+(``make port-latency-recovered``).
 
 No port register lies outside the window of either grade.
 
@@ -341,23 +342,23 @@ tester clock at both grades.
 ==============  =======  ==========  ==========  ===================
 run             grade    setup, SS   hold, FF    setup, shift, SS
 ==============  =======  ==========  ==========  ===================
-slice sign-off  800 MHz  +125.8 ps   +13.3 ps    +7,246.6 ps
-slice sign-off  900 MHz  +56.8 ps    +13.3 ps    +7,246.6 ps
-top sign-off    800 MHz  +145.3 ps   +9.3 ps     +7,387.6 ps
-top sign-off    900 MHz  +68.5 ps    +9.3 ps     +7,387.6 ps
-flat run        800 MHz  +154.6 ps   +12.0 ps    +7,315.0 ps
-flat run        900 MHz  +64.4 ps    +12.0 ps    +7,315.0 ps
+slice sign-off  800 MHz  +134.2 ps   +12.6 ps    +7,242.5 ps
+slice sign-off  900 MHz  +63.8 ps    +12.6 ps    +7,242.5 ps
+top sign-off    800 MHz  +121.1 ps   +9.3 ps     +7,387.6 ps
+top sign-off    900 MHz  +44.4 ps    +9.3 ps     +7,387.6 ps
+flat run        800 MHz  +131.1 ps   +12.0 ps    +7,304.9 ps
+flat run        900 MHz  +50.5 ps    +12.0 ps    +7,304.9 ps
 ==============  =======  ==========  ==========  ===================
 
-At both grades the worst path of the slice is a ``par_err`` output,
-against a budget of 850 ps at 800 MHz and 780 ps at 900 MHz. The worst
-path of the top runs from a ``res_data`` port into its pin of a slice,
-timed through the slice's view.
+The worst path of the slice is a ``par_err`` output at 800 MHz, against
+a budget of 850 ps, and a read from ``rd_addr_q`` to ``rd_data`` inside
+the slice at 900 MHz. The worst path of the top runs from a ``res_data``
+port into its pin of a slice, timed through the slice's view.
 
 The least hold of the flat run, in both modes and at both grades, is
 +12.0 ps on an end of the top. Hold from ``res_data`` into the stage 1
-registers of the slices is +15.5 ps (+9.3 ps with the slice of releases
-1.1 to 1.3), and the slice's own sign-off gives at least +25.6 ps on
+registers of the slices is +14.2 ps (+9.3 ps with the slice of releases
+1.1 to 1.3), and the slice's own sign-off gives at least +27.0 ps on
 those ends. The least hold on ends of the top at its own sign-off is
 +9.3 ps, on the scan input of ``u_bypass_ctrl.rd_addr[9]``, as in release
 1.3.
@@ -375,18 +376,18 @@ layout is listed below (hold gap).
 =======================================  ========================
 figure                                   value
 =======================================  ========================
-ends under 30 ps at sign-off             3,839
+ends under 30 ps at sign-off             3,947
 largest gap, flow less sign-off          +6.6 ps, on
                                          ``u_bypass_ctrl.rd_addr[32]``
-largest gap, ends under 15 ps in flow    +4.6 ps, on 149 ends
+largest gap, ends under 15 ps in flow    +4.6 ps, on 150 ends
 ends under 10 ps in the flow             none
 worst end at sign-off                    +9.3 ps, on
                                          ``u_bypass_ctrl.rd_addr[9]``
                                          (SI), +13.9 ps in the flow
 =======================================  ========================
 
-These are the figures of the top on the recovered slice of release 1.4
-(3,928 ends under 30 ps with the earlier slice). The largest gap
+These are the figures of the top of release 1.5 (3,928 ends under
+30 ps with the slice of releases 1.1 to 1.3). The largest gap
 lies 5.4 ps inside the margin (on the release 1.1 top it was +10.0 ps,
 2.0 ps inside).
 
@@ -449,16 +450,17 @@ chains             clock        flops  output inverted
 32, 34             ``clk``      493    yes
 36                 ``clk``      521    yes
 33, 35, 37         ``clk``      492    no
-38                 ``axi_clk``  54     no
+38                 ``axi_clk``  83     yes
 =================  ===========  =====  =======================
 
 Chains 4k to 4k + 3 belong to ``u_slice_k``, chains 32 to 37 hold the
 ``clk`` registers of the top and chain 38 its AXI slave. Every scan flop
 has only an inverting output, so a chain of odd length delivers its input
-inverted. The table gives release 1.2, whose ECO put its 28 new flops
-into chain 36 (493 flops in release 1.1), and an even count keeps its
-polarity. The chains hold 20,221 flops (20,193 in release 1.1), and a
-full load takes 537 shift cycles. The four synchronizer flops are the only registers outside the
+inverted. The table gives release 1.5. The ECO of release 1.2 put its
+28 new flops into chain 36 (493 flops in release 1.1), and that of
+release 1.5 its 29 into chain 38 (54 flops before), whose output is
+therefore inverted from release 1.5 on. The chains hold 20,250 flops
+(20,193 in release 1.1), and a full load takes 537 shift cycles. The four synchronizer flops are the only registers outside the
 chains, so both resets must be held high during shift.
 
 7.2 Ports and timing
@@ -494,13 +496,12 @@ along the north strip (top layout). Sign-off holds ``scan_en`` constant
 in each mode, so its change between shift and capture is timed only by
 the flow. The flow reads the functional constraints at 900 MHz with
 ``scan_en`` free and meets the 250 ps budget on the top layout, where
-its ECO stage reports +51.6 ps of setup at SS and +12.0 ps of hold at FF
-over all paths.
+its hold step after the ECO of release 1.5 reports +33.5 ps of setup at
+SS and +12.0 ps of hold at FF over all paths.
 
 The scan shift simulation of the routed netlists passed all 4 chains of
-the slice and all 39 chains of the ECO'd top, chain 36 at 521 flops, in
-the release run of release 1.2 (``make signoff``, steps
-``scan-sim-slice`` and ``eco-scan-sim-top``).
+the recovered slice and all 39 chains of the top of release 1.5, chain
+38 at 83 flops (``make axi-scan-sim-slice axi-scan-sim-top``).
 
 8 Power
 =======
@@ -508,20 +509,21 @@ the release run of release 1.2 (``make signoff``, steps
 8.1 Bumps
 ---------
 
-VDD and VSS enter the block only on M9. The bumps stand on a lattice
-centred on the die, with VDD and VSS alternating along each row and
-column, so that the bumps of each rail are 50 um apart and staggered
-from row to row. The lattice is listed below (top layout).
+VDD and VSS enter the block only on M9. Each rail has its own lattice of
+bumps at 50 um pitch in x and y, centred on the die, and the VSS lattice
+is offset from the VDD lattice by 25 um in both directions. The lattices
+are listed below (top layout).
 
-=============  ==========================================
-item           value
-=============  ==========================================
-pitch          25 um, 17 columns and 8 rows
-bumps          68 VDD, 68 VSS
-pad            16 um
-centres        x 9.007 to 409.007 um, y 16.315 to 191.315 um
-feed points    492 VDD and 528 VSS, on M9
-=============  ==========================================
+=============  ==============================  ==============================
+item           VDD                             VSS
+=============  ==============================  ==============================
+pitch          50 um, 9 columns and 4 rows     50 um, 8 columns and 4 rows
+bumps          36                              32
+pad            16 um                           16 um
+centres        x 9.007 to 409.007 um,          x 34.007 to 384.007 um,
+               y 16.315 to 166.315 um          y 41.315 to 191.315 um
+feed points    264, on M9                      252, on M9
+=============  ==============================  ==============================
 
 Each pad feeds every M9 strap of its rail that it covers, at three
 points along the strap. These feed points are the sources of the IR
@@ -564,25 +566,23 @@ listed below.
 =======  =======  =======================  =====  ===============  ===============  =========================
 level    grade    power, SS                share  VDD              VSS              run
 =======  =======  =======================  =====  ===============  ===============  =========================
-slice    800 MHz  7.49 mW                  1.0%   0.26%, 1.61 mV   0.23%, 1.47 mV   slice sign-off
-slice    900 MHz  8.41 mW                  1.0%   0.29%, 1.81 mV   0.26%, 1.65 mV   slice sign-off at 900 MHz
-top      800 MHz  75.7 mW, of which        1.4%   0.44%, 2.75 mV   0.38%, 2.42 mV   top sign-off
-                  59.9 mW in the slices
-top      900 MHz  85.0 mW, of which        1.4%   0.49%, 3.08 mV   0.43%, 2.71 mV   top sign-off at 900 MHz
-                  67.3 mW in the slices
-sum      800 MHz                           2.4%   0.70%            0.61%
-sum      900 MHz                           2.4%   0.78%            0.69%
+slice    800 MHz  9.33 mW                  1.0%   0.37%, 2.36 mV   0.44%, 2.78 mV   slice sign-off
+slice    900 MHz  10.48 mW                 1.0%   0.42%, 2.65 mV   0.50%, 3.13 mV   slice sign-off at 900 MHz
+top      800 MHz  91.1 mW, of which        1.4%   0.60%, 3.79 mV   0.48%, 3.04 mV   top sign-off
+                  74.6 mW in the slices
+top      900 MHz  102.3 mW, of which       1.4%   0.67%, 4.25 mV   0.54%, 3.40 mV   top sign-off at 900 MHz
+                  83.8 mW in the slices
+sum      800 MHz                           2.4%   0.97%            0.92%
+sum      900 MHz                           2.4%   1.09%            1.04%
 =======  =======  =======================  =====  ===============  ===============  =========================
 
-These are the drops of release 1.4, with the recovered slice, whose power
-is 5.9% under that of releases 1.1 to 1.3 (7.96 and 8.94 mW at the slice,
-79.5 and 89.3 mW at the top). The maps are drawn from the 900 MHz
-runs.
+These are the drops of release 1.5, on the power virus, with every
+result and operand bit toggling in every cycle, and with the bumps of
+section 8.1. The maps are drawn from the 900 MHz runs.
 
 The worst drops of the top lie in the north strip, just above the slice
-row, at (206.2, 178.5) um for VDD and (206.2, 178.7) um for VSS at both
-grades, in release 1.4 as before (top sign-off and top sign-off at
-900 MHz).
+row, at (206.2, 178.5) um for VDD and (206.2, 178.7) um for VSS at
+900 MHz (top sign-off at 900 MHz).
 
 9 Hand-off files
 ================
@@ -644,13 +644,14 @@ alone. The output delays carry no credit for clock path pessimism,
 because a capturing register of the chip shares the block's clock tree
 only up to the clock pin. The slack of an output is therefore its
 signed-off slack less the credit that sign-off gives between the
-launching register and the reference register, up to 74.7 ps on
-``s_axi_rdata`` at SS. Without the credit, no port group of either level
+launching register and the reference register, which takes up to
+73.8 ps from a group's setup slack, on the AXI outputs of the top at SS.
+Without the credit, no port group of either level
 has a negative slack at either grade, in either mode, at SS or FF. The
-least margins are +23.1 ps of setup on ``par_err`` of the recovered slice
-at SS at 900 MHz (+35.4 ps with the credit; +25.0 ps on the slice of
-releases 1.1 to 1.3) and +5.3 ps of hold on the AXI outputs of the top at
-FF (+17.3 ps). The groups are compared with and without
+least margins are +33.2 ps of setup on ``par_err`` of the recovered slice
+at SS at 900 MHz (+50.0 ps with the credit) and +3.7 ps of hold on the
+AXI outputs of the top at FF (+36.4 ps), in release 1.5
+(runs/handoff_port_slack.txt). The groups are compared with and without
 the credit in Hand-off runs, section 8.
 
 10 Open items
@@ -674,7 +675,7 @@ top                                   grades, against a bar of 70%. The         
                                       the testbench may not reach inside it
                                       (Surviving control mutants of the top,
                                       sections 1 and 5).
-cell count of the top    above plan   36,857 placed cells (36,537 in release      top sign-off
+cell count of the top    above plan   37,148 placed cells (36,537 in release      top sign-off
                                       1.1), slices, taps, decap and filler
                                       aside; in release 1.1, 21,258 were
                                       logic cells without buffers and ties,
@@ -698,7 +699,8 @@ DRC                      partial      The deck ran on 177 of the 882 windows of 
                                       judged. A second draw (``--seed 2``)
                                       passed at both levels of releases 1.1
                                       and 1.4 (Sign-off runs, sections 4
-                                      and 13).
+                                      and 13), and was not run on release
+                                      1.5.
 LVS                      partial      Sign-off's ``lvs`` check traces the GDS's   top sign-off,
                                       metal and vias to the cells' pins and       slice sign-off, at
                                       extracts no device. At the top the slices   both grades
@@ -713,12 +715,11 @@ corners                  partial      One set of extraction rules serves SS, TT 
 =======================  ===========  ==========================================  ===================
 
 The gate simulation of the ECO'd top, open in release 1.2, passes since
-release 1.3, whose checks wait for reset (design review, E8). The frozen
-check of the top in release 1.4 compares the top with its own 1.3 layout
-without signal wires, because the slice ECO stage changed nothing, and
-the recovered slice's clock skew (24.3 ps at SS, 11.1 ps before) and port
-skew (9.2 ps, 5.0 ps before) pass sign-off with room. Release 1.4 has had
-a recording run but no release run yet.
+release 1.3, whose checks wait for reset (design review, E8). The
+recovered slice's clock skew (19.1 ps at SS, 11.1 ps on the slice of
+releases 1.1 to 1.3) and port skew (9.7 ps, 5.0 ps before) pass sign-off
+with room. Release 1.5 was signed off by the steps of ``make signoff``
+in the working build, and has had no release run on a fresh clone.
 
 Two open items of release 1.0 no longer hold on these layouts. The flat
 hold at FF is now +10.6 ps at both grades (section 5.5), and the largest
@@ -728,31 +729,28 @@ margin of 12.0 ps (section 5.6).
 11 Runs
 =======
 
-The figures above come from the recording run of release 1.4
-(``make signoff SIGNOFF_RUN=record`` at commit 3f54b6e; Sign-off runs,
-section 13), unless they name another run, listed below with their
-records and targets. Each whole sign-off run checks one level at one
-grade.
+The figures above come from the sign-off of release 1.5 (the steps of
+``make signoff`` with ``SIGNOFF_RUN=record`` at commits f51f09c and
+76949ae; Sign-off runs, section 14), unless they name another run,
+listed below with their records and targets. Each whole sign-off run
+checks one level at one grade.
 
 =========================  ==============================================  ===============================
 run                        record                                          target
 =========================  ==============================================  ===============================
-top layout                 the routed ECO'd top of release 1.2, kept in    ``make eco-hold``
-                           releases 1.3 and 1.4 (Error log ECO runs,
-                           sections 2 and 3)
-slice layout               the recovered slice of release 1.4 (Slice       ``make recovered``
-                           power recovery runs, sections 4 and 5)
+top layout                 the routed top of release 1.4 after the AXI     ``make axi-hold``
+                           ready ECO (AXI ready ECO runs, section 2)
+slice layout               the recovered slice, laid out under the power   ``make recovered``
+                           virus (AXI ready ECO runs, section 4)
 slice sign-off             the whole sign-off run of the recovered slice   ``make signoff``
                            at 800 MHz (``irf_slice_recovered``)
 slice sign-off at 900 MHz  the same at 900 MHz                             ``make signoff``
                            (``irf_slice_recovered_900``)
-top sign-off               the whole sign-off run of the top on the        ``make signoff``
-                           recovered slice at 800 MHz
-                           (``irf_top_recovered``)
-top sign-off at 900 MHz    the same at 900 MHz                             ``make signoff``
-                           (``irf_top_recovered_900``)
-flat run                   flat timing of both levels at both grades, on   ``make recovered-flat-timing``
+top sign-off               the whole sign-off run of the top after the     ``make signoff``
+                           AXI ready ECO at 800 MHz (``irf_top_axi``)
+top sign-off at 900 MHz    the same at 900 MHz (``irf_top_axi_900``)       ``make signoff``
+flat run                   flat timing of both levels at both grades, on   ``make axi-flat-timing``
                            the top with eight recovered slices
-hold gap                   hold of the flow against sign-off at FF on the  ``make recovered-hold-gap-top``
+hold gap                   hold of the flow against sign-off at FF on the  ``make axi-hold-gap-top``
                            top
 =========================  ==============================================  ===============================

@@ -6,8 +6,9 @@
 Sign-off runs
 =========================
 
-The recording run of release 1.4, whose slice is the recovered one, is
-in section 13. The runs of release 1.3, whose slice carries the checks
+The sign-off of release 1.5, the AXI ready ECO with the power virus and
+the bump plan of each rail, is in section 14. The recording run of
+release 1.4, whose slice is the recovered one, is in section 13. The runs of release 1.3, whose slice carries the checks
 that wait for reset, are in sections 11 and 12, and those of release 1.2, whose top is
 the ECO'd top, in sections 9 and 10. Sections 1 to 8 hold the runs of
 releases 1.1 and 1.0.
@@ -784,3 +785,100 @@ jobs each. The 40-start probe passed on the recovered slice's benches
 No release run of release 1.4 (a fresh clone beside the locked files,
 from an empty build folder, alone on the machine, ``--release``) has been
 made, so release 1.4 is not yet released.
+
+14 Release 1.5 sign-off
+=======================
+
+Release 1.5 was signed off in the working build by the steps of ``make
+signoff``, each run on its own, since the build had grown with the ECO
+(AXI ready ECO runs). The slice pair ran at commit f51f09c, beside the power
+checks of the release 1.3 top and the first own checks, and the top pair
+at commit 76949ae, beside the hold gap check at its end; no input of either pair changed after it. Both
+pairs were recording runs (``SIGNOFF_RUN=record``). The steps and their
+times are listed below.
+
+===================================  ======  =========
+step                                 result  time
+===================================  ======  =========
+signoff-build-slice                  pass    94 s
+signoff-build-slice-eco              pass    13 s
+signoff-build-recovered              pass    214 s
+signoff-build-top-eco                pass    612 s
+flat-timing-candidate                pass    68 s
+signoff-build-axi                    pass    111 s
+signoff-run-recovered-slices         pass    1,775 s
+signoff-run-axi-tops                 pass    2,880 s
+lec-slice-recovered-final            pass    9 s
+eco-one-writer, axi-ready            pass    1 s
+lef-recovered                        pass    1 s
+port-latency-recovered               pass    21 s
+res-data-hold                        pass    under 1 s
+axi-flat-timing                      pass    67 s
+axi-scan-sim-slice, -top             pass    6 s
+axi-reset-xcheck                     pass    3 s
+axi-floorplan-slice-final, -top      pass    1 s
+axi-cell-count                       pass    under 1 s
+axi-hold-gap-top                     pass    about 20 s
+axi-ir-maps                          pass    about 5 s
+===================================  ======  =========
+
+The flat timing of the recovered slice with the routed 1.3 top first ran
+as the fourth step, as ``make signoff`` then ordered it, and failed,
+because a fresh build folder holds no 1.3 top at that point. It now runs
+inside the top's build step, after the 1.3 top. The verdicts are quoted
+below.
+
+::
+
+   SIGNOFF PASS irf_slice_recovered: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_slice_recovered_900: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS irf_top_axi: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS irf_top_axi_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The lock check compared the project with the locked limits, testbench,
+model and bench patch in every run. The goals passed: slice power 9.329
+and 10.479 mW against 9.57 and 10.75 mW, block power 91.12 and 102.31 mW
+against 93.2 and 104.7 mW, and the ECO's 362 cells added, 0 moved and
+528 nets rerouted against 400, 0 and 600. The main figures are listed
+below.
+
+==============================  ============  ============  ============  ============
+figure                          slice 800     slice 900     top 800       top 900
+==============================  ============  ============  ============  ============
+power, release 1.3, virus       10.095 mW     11.339 mW     97.29 mW      109.24 mW
+power, release 1.5              9.329 mW      10.479 mW     91.12 mW      102.31 mW
+setup at SS                     +134.2 ps     +63.8 ps      +121.1 ps     +44.4 ps
+hold at FF                      +12.6 ps      +12.6 ps      +9.3 ps       +9.3 ps
+shift setup at SS               +7,242.5 ps   +7,242.5 ps   +7,387.6 ps   +7,387.6 ps
+IR drop, VDD and VSS            0.37, 0.44%   0.42, 0.50%   0.60, 0.48%   0.67, 0.54%
+placed cells                    26,471        26,471        37,148        37,148
+DRC, router violations          0, 0          0, 0          0, 0          0, 0
+==============================  ============  ============  ============  ============
+
+The top's own power is 16.49 and 18.48 mW (16.53 and 18.53 mW in release
+1.3 under the virus), and its slices count at 9.329 and 10.479 mW each.
+Coverage of the top is 100% of lines and 96.9% of branches (99.1% in
+release 1.4, on the RTL without the held write), its mutants 30 of 30
+and 17 of 20 in control logic, with the three survivors of release 1.4.
+The slice's coverage is 100% of lines and branches and its mutants 30
+of 30 and 20 of 20. Gate
+simulation passed at each level and grade, and the top's levels check
+passed on the slice's runs of the same grade.
+
+The own checks passed: flat setup +131.1 and +50.5 ps and hold +12.0 ps
+at both grades, hold from ``res_data`` into the slices +14.2 ps, the
+farthest slice port register 32.6 ps early at SS against 55.55 ps at
+900 MHz; scan shift through the 4 chains of the slice and the 39 of the
+top, chain 38 at 83 flops; no unknown control output after reset; both
+floorplan checks; 248,916 cells with 1.1% SLVT; a hold gap of at most
++6.6 ps on 3,947 ends; IR maps of 0.42% and 0.50% at the slice and 0.67%
+and 0.54% at the top. The slice's abstract equals the 1.1 slice's, its
+port registers lie within -9.7 to +1.4 ps of the 1.1 slice's, the least
+hold from ``res_data`` at its own sign-off is +27.0 ps, and
+``lec-slice-recovered-final`` proved the routed slice equal to its RTL.
+``make handoff`` then built the release 1.5 set, 105 files.
+
+No release run of release 1.5 (a fresh clone beside the locked files,
+from an empty build folder, alone on the machine, ``--release``) has
+been made, and no second draw of the DRC windows.
+
