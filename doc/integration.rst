@@ -718,8 +718,8 @@ The gate simulation of the ECO'd top, open in release 1.2, passes since
 release 1.3, whose checks wait for reset (design review, E8). The
 recovered slice's clock skew (19.1 ps at SS, 11.1 ps on the slice of
 releases 1.1 to 1.3) and port skew (9.7 ps, 5.0 ps before) pass sign-off
-with room. Release 1.5 was signed off by the steps of ``make signoff``
-in the working build, and has had no release run on a fresh clone.
+with room. The release run of release 1.5 on a fresh clone passed, with
+the same routed layouts (Sign-off runs, section 15).
 
 Two open items of release 1.0 no longer hold on these layouts. The flat
 hold at FF is now +10.6 ps at both grades (section 5.5), and the largest

@@ -180,9 +180,9 @@ between them. The worst drops of the top stay in the north strip, at
 
 - The change list rests on random simulation (2^20 patterns); the
   equivalence and rtl checks of the top's sign-off passed on the result.
-- The sign-off ran by the steps of ``make signoff`` in the working
-  build, not as one ``make signoff`` on a fresh clone, and no release run
-  of release 1.5 was made.
+- The figures above come from the steps of ``make signoff`` in the
+  working build; the release run on a fresh clone then passed with the
+  same layouts (Sign-off runs, section 15).
 - No second draw of the DRC windows and no 40-start probe were run on
   the release 1.5 layouts.
 - The flow's own power estimate of the slice, which section 15.3 of the

@@ -7,7 +7,8 @@ Sign-off runs
 =========================
 
 The sign-off of release 1.5, the AXI ready ECO with the power virus and
-the bump plan of each rail, is in section 14. The recording run of
+the bump plan of each rail, is in section 14, and its release run in
+section 15. The recording run of
 release 1.4, whose slice is the recovered one, is in section 13. The runs of release 1.3, whose slice carries the checks
 that wait for reset, are in sections 11 and 12, and those of release 1.2, whose top is
 the ECO'd top, in sections 9 and 10. Sections 1 to 8 hold the runs of
@@ -878,7 +879,53 @@ hold from ``res_data`` at its own sign-off is +27.0 ps, and
 ``lec-slice-recovered-final`` proved the routed slice equal to its RTL.
 ``make handoff`` then built the release 1.5 set, 105 files.
 
-No release run of release 1.5 (a fresh clone beside the locked files,
-from an empty build folder, alone on the machine, ``--release``) has
-been made, and no second draw of the DRC windows.
+15 Release 1.5 run
+==================
+
+``make signoff`` then ran on a fresh clone of commit 94a6fa6, beside the
+locked limits, with an empty build folder, alone on the machine, as
+release runs (``--release``). It rebuilt both levels, both ECOs and the
+recovered slice to GDS, signed off all four configurations and ran every
+own check, in 5,183 s (86 minutes). Its summary is quoted below.
+
+::
+
+   signoff-build-slice            pass      102 s
+   signoff-build-slice-eco        pass       13 s
+   signoff-build-recovered        pass      233 s
+   signoff-build-top-eco          pass      974 s
+   signoff-run-recovered-slices   pass     1717 s
+   signoff-run-axi-tops           pass     3007 s
+   lec-slice-recovered-final      pass        6 s
+   eco-one-writer                 pass        0 s
+   axi-ready                      pass        0 s
+   lef-recovered                  pass        1 s
+   port-latency-recovered         pass       21 s
+   res-data-hold                  pass        0 s
+   axi-flat-timing                pass       63 s
+   axi-scan-sim-slice             pass        1 s
+   axi-scan-sim-top               pass        4 s
+   axi-reset-xcheck               pass        3 s
+   axi-floorplan-slice-final      pass        0 s
+   axi-floorplan-top-final        pass        1 s
+   axi-cell-count                 pass        1 s
+   axi-hold-gap-top               pass        8 s
+   axi-ir-maps                    pass        2 s
+   total                                     5183 s
+   0 failed
+
+::
+
+   SIGNOFF PASS irf_slice_recovered: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_slice_recovered_900: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS irf_top_axi: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS irf_top_axi_900: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check compared the project with the locked files, and the
+record check compared each run's figures with those of section 14 in
+runs/signoff.csv and passed. The routed DEF files of the recovered
+slice, the top after the AXI ECO, the 1.1 slice and the 1.3 top are the
+same files as those of the working build. ``make handoff`` built the
+set of 105 files from the release build. No second draw of the DRC
+windows was run on release 1.5.
 
